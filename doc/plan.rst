@@ -1,0 +1,437 @@
+Sablefish-SMP specification
+===========================
+
+Sablefish-SMP is the output-head sampler of one decode cluster. For each token
+it takes the base logits from the head matrix engine, corrects every logit with
+a rank-8 adapter term, keeps the running top K of the corrected keys without
+storing the logit vector, and draws one token from those K with temperature. It
+is one flat block, ``sablefish``, in ASAP7, clocked at 1.0 GHz. The ports and
+registers are specified in ``interface.rst``; this note gives the arithmetic,
+the structure, the clocking and the floorplan.
+
+Data flow
+---------
+
+A token runs as follows.
+
+#. The token's hidden vector (eight INT8 values and an E8M0 scale) is taken
+   from the one-deep vector buffer and held for all four lanes.
+#. Logit beat b is joined with factor word b, read from the half of the factor
+   buffer that holds it. The word carries the four up-projection rows of
+   entries 4b to 4b+3.
+#. Lane i forms the rank-8 dot product for entry 4b+i, shifts it by the two
+   scales, converts the BF16 logit to Q11.12 and adds the two with saturation.
+   The result is the entry's key.
+#. After the last base beat, the E extra rows are read from the extra-row store
+   and scored through the same lanes with a base logit of zero.
+#. Each lane passes a key to its survivor FIFO only if it beats the sorter's
+   current K-th entry, or while the sorter holds fewer than K entries.
+#. An arbiter moves one survivor per cycle from the FIFOs into the insertion
+   sorter, which keeps the top K entries (key and index).
+#. When the token's last candidate has been inserted, the sorter copies its K
+   entries into the sampler's buffer in one cycle and clears itself. The next
+   token can start scoring at once.
+#. The sampler makes two passes over the first ``top_k`` entries of its
+   buffer, draws and puts the token index on the output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Instance
+     - Module
+     - Contents
+   * - top
+     - ``sablefish``
+     - Ports, instances and wiring only
+   * - ``u_apb``
+     - ``sf_apb``
+     - Register file on ``pclk``, the ``pclk`` side of both crossings
+   * - ``u_config``
+     - ``sf_config``
+     - Core side of both crossings, staged configuration
+   * - ``u_core_reset``, ``u_apb_reset``
+     - ``sf_reset``
+     - Reset synchronizer, pipelined reset tree, port-open flags
+   * - ``u_writer``
+     - ``sf_writer``
+     - Write-port registers, ping-pong fill, extra-row writes, scales
+   * - ``u_buffer``
+     - ``sf_factor_buffer``
+     - The six SRAM wrappers, their port registers and half ownership
+   * - ``u_sequencer``
+     - ``sf_sequencer``
+     - Token state, read addresses, extra phase, end of token
+   * - ``u_logit_in``
+     - ``sf_logit_in``
+     - Logit skid FIFO, vector buffer and vector register
+   * - ``u_lane0`` to ``u_lane3``
+     - ``sf_lane``
+     - BF16 conversion, dot product, scale shift, add, threshold compare
+   * - ``u_fifo0`` to ``u_fifo3``
+     - ``sf_fifo``
+     - Survivor FIFOs with registered full flags
+   * - ``u_sorter``
+     - ``sf_sorter``
+     - Arbiter, candidate register, K-entry insertion sorter
+   * - ``u_sampler``
+     - ``sf_sampler``
+     - Sample buffer, exp2 table, generator, draw, token output register
+   * - wrappers
+     - ``sf_sram``, ``sf_clock_gate``, ``sf_sync``
+     - SRAM macro, ICG cell and two-flop synchronizer
+
+The sorter depth K is the RTL parameter ``SORT_DEPTH`` of ``sablefish``.
+
+Number formats
+--------------
+
+The reference model in ``model/`` implements every rule below and is the
+arbiter of bit-exactness.
+
+BF16 to Q11.12
+~~~~~~~~~~~~~~
+
+A key is a signed 24-bit integer q, worth q / 4096 (Q11.12), from
+-2\ :sup:`23` to 2\ :sup:`23` - 1. A BF16 logit with sign s, exponent e and
+fraction m (7 bits) converts as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Input
+     - Result
+   * - e = 0 (zero, subnormal)
+     - 0
+   * - e = 255, m = 0 (infinity)
+     - 2\ :sup:`23` - 1 for +inf, -2\ :sup:`23` for -inf
+   * - e = 255, m != 0 (NaN)
+     - -2\ :sup:`23`, whatever the sign
+   * - otherwise
+     - M = 128 + m shifted by e - 122: left when e >= 122, right with
+       round to nearest, ties to even, when e < 122; then negated when s = 1
+       and clamped to the key range
+
+Rank-8 correction
+~~~~~~~~~~~~~~~~~
+
+For hidden elements h\ :sub:`j` and row elements w\ :sub:`j` (signed INT8),
+the dot product is D = sum over j of h\ :sub:`j` w\ :sub:`j`, from -130,048 to
+131,072. The vector scale byte hs and the group's row scale byte rs give the
+shift sh = hs + rs - 242, which is the exponent of
+2\ :sup:`hs-127` 2\ :sup:`rs-127` with the 12 fraction bits of the key added.
+The correction is
+
+* 0 when hs = 255 or rs = 255 (E8M0 NaN), or when the row is an extra row of
+  an unopened group;
+* otherwise D 2\ :sup:`sh` rounded to nearest, ties to even, and clamped to the
+  key range.
+
+For sh <= -18 the correction is 0, and for sh >= 24 it saturates unless D = 0,
+so the hardware clamps the shift amount to -18 to 24 with the same result.
+
+The key is the sum of the converted logit and the correction, clamped to the
+key range. Extra rows use a converted logit of 0.
+
+Order, filter and sorter
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Entries are ordered by key, higher first, and on equal keys by index, lower
+first. The 42-bit value ``{key XOR 0x800000, NOT index}`` compared as an
+unsigned number gives this order directly; a higher value ranks first. Indices
+within a token are unique, so the order is total and the top-K set does not
+depend on the order in which candidates reach the sorter.
+
+A lane passes a candidate when the sorter holds fewer than K entries or when
+the candidate ranks before the sorter's K-th entry. The lanes see the K-th
+entry one or two cycles late. Within a token a late threshold only passes more
+candidates, and the sorter discards a candidate that ranks after its K-th entry
+once it is full.
+
+Sampler
+~~~~~~~
+
+Let e\ :sub:`0` to e\ :sub:`K-1` be the sorter's entries in rank order, n the
+smaller of top_k and the number of valid entries, k\ :sub:`i` the keys and c
+the token's ``TEMP`` value.
+
+* When c = 0 the token is the index of e\ :sub:`0`.
+* Otherwise, for i < n: d\ :sub:`i` = k\ :sub:`0` - k\ :sub:`i` (24 bits,
+  unsigned) and x\ :sub:`i` = d\ :sub:`i` c, with 24 fraction bits. The
+  integer part is p = x >> 24 and the fraction f = (x >> 8) AND 0xFFFF, split
+  into j = f >> 10 and r = f AND 0x3FF.
+* The table is T[j] = round(32768 2\ :sup:`-j/64`) for j = 0 to 64, so T[0] =
+  32768 and T[64] = 16384.
+* The weight is w\ :sub:`i` = (T[j] - (((T[j] - T[j+1]) r) >> 10)) >> p, and
+  0 when p >= 16.
+* S is the sum of the n weights (at most 22 bits) and u = (R S) >> 32, where R
+  is the generator output for the token.
+* The token is the index of the first e\ :sub:`i` whose running sum
+  w\ :sub:`0` + ... + w\ :sub:`i` exceeds u. Because w\ :sub:`0` = 32768 and
+  u < S, such an entry exists.
+
+Generator
+~~~~~~~~~
+
+The generator is xorshift32 with shifts 13, 17 and 5 (x ^= x << 13, x ^= x >>
+17, x ^= x << 5, on 32 bits). It advances once per token, greedy or not, and R
+is its new state. When the token's configuration has the seed-load flag, the
+state is first set to the seed, or to 0x9E3779B9 when the seed is 0. Reset
+sets the state to 0x9E3779B9.
+
+Token sequence and throughput
+-----------------------------
+
+The sequencer starts a token when its hidden vector is in the buffer, its
+first factor half has been handed over and the sorter is empty. It then issues
+one read a cycle while the stall is low and a logit beat and a filled half are
+there. After the last base word it reads the E/4 extra words. When the last
+beat has left the lanes it signals the end of the token to the sorter, which
+inserts what is left in the FIFOs, hands its entries to the sampler and clears
+itself. The sampler works on that token while the next one is scored.
+
+Cycles per token at V = 131,072 and E = 1,024:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Part
+     - Cycles
+     - Source
+   * - Base beats, V/4
+     - 32,768
+     - one read a cycle
+   * - Extra beats, E/4
+     - 256
+     - one read a cycle
+   * - Stall while the sorter fills
+     - about 1.5 K
+     - three of four keys wait while the first K are inserted, plus a ramp
+   * - Drain, hand-over to the sampler, clear
+     - about 20
+     - lane depth and sorter handshake
+   * - Half hand-over
+     - 0
+     - see Memories
+
+This gives about 33,140 cycles at K = 64 and 33,190 at K = 96, against the
+limit of 33,500. The testbench measures the figure on the full-size workload
+and prints it as ``FIGURE cycles_per_token``. Sampling takes about 2K cycles
+and overlaps the next token, so it costs nothing unless ``tok_ready`` is held
+low.
+
+Memories
+--------
+
+All six macros are ``fakeram_256x128``, each behind ``sf_sram``. The macro is
+16.72 x 84 um, single-port with one read or write a cycle and no write mask,
+with every signal pin on one 84 um edge on M4. Its Liberty is typical only, so
+its arcs take a 10% derate at every corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Instances
+     - Use
+     - Word layout
+   * - ``u_factor_sram0``, ``u_factor_sram1``
+     - Factor half 0
+     - Word w: sram0 holds rows 4w and 4w+1, sram1 rows 4w+2 and 4w+3
+   * - ``u_factor_sram2``, ``u_factor_sram3``
+     - Factor half 1
+     - The same
+   * - ``u_extra_sram0``, ``u_extra_sram1``
+     - Extra rows
+     - The same, rows 0 to 1,023
+
+A half holds 1,024 rows in 256 words. Scales are kept in flops: 32 for each
+half and 32 for the extra rows, with one opened bit for each extra group.
+
+Halves and hand-over
+~~~~~~~~~~~~~~~~~~~~
+
+The writer fills the halves alternately and can run one half ahead of the
+reader. At its token start it takes the staged configuration, and it tags each
+half with its word count (1 to 256), a first-half flag with the token's
+configuration and a last-half flag. The sequencer ends the base phase on the
+last-half flag, never on a copy of V of its own.
+
+Each half has an owner flag. The flag passes to the reader in the same cycle as
+the last write of the half enters the port register, and back to the writer in
+the same cycle as the last read does. A beat for a half that the reader still
+owns waits in the writer's second stage at the macros and enters the port
+register in the cycle after the last read. So a half's last read and its first
+new write are one cycle apart, and so are its last write and its first read.
+With both gaps at one cycle, reading and writing each keep one word a cycle
+and the ping-pong loses nothing. With gaps a and b the loss would be
+(a + b - 2) for each pair of halves, 64 (a + b - 2) cycles a token.
+
+Read capture
+~~~~~~~~~~~~
+
+The macro model returns X in a cycle after ``ce_in`` was low, and a read is
+already under way when the registered stall rises. Every returned word is
+therefore written into a two-entry read skid, whatever the stall, and the
+first lane stage takes words from the skid only while the stall is low. The
+logit beat and the entry index travel in a matching skid. No word is lost or
+used twice at any stall pattern.
+
+Extra rows
+~~~~~~~~~~
+
+The writer counts tokens whose factor beats are all accepted, and holds an
+extra-row beat until the sequencer has finished the extra phase of every such
+token. Reads and writes of the extra store therefore never meet.
+
+Stall
+-----
+
+Each survivor FIFO holds D = 4 entries and keeps a full flag ``full_q`` that is
+a register equal to "count = D". The global stall is the OR of the four flags.
+It holds every stage from the read issue to the FIFO push: no read is issued,
+the lane stages and the skids keep their contents, and no lane pushes. A FIFO
+with count D - 1 can take one push in a cycle in which its flag is still 0,
+after which the flag stops the next, so no candidate is dropped. The stall net
+reaches every lane clock-gate enable, the read issue and the six macro
+``ce_in`` pins through the port registers, and it cannot be pipelined: a
+second cycle of latency would need D to grow by four entries for each lane
+and would still leave the read in flight.
+
+The sorter's compare-and-shift takes one candidate a cycle. The candidate
+register (``cand_key_q``, ``cand_index_q``, ``cand_valid_q``) fans out to the
+compare of every entry.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 36 40
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 1.0 ns (``func``), 10 ns (``shift``)
+     - Everything except the register file
+   * - ``pclk``
+     - ``pclk``
+     - 10 ns
+     - Register file and the ``pclk`` side of the crossings
+
+The two clocks are asynchronous. Configuration crosses from ``pclk`` to
+``clk`` by a four-phase request and acknowledge handshake: the register file
+holds the copy stable while its request is high, and the core captures the
+whole copy in the cycle after it sees the synchronized request rise. Status
+crosses back by the same kind of handshake. The request, the acknowledge and
+the core's configuration-wanted level are the only signals that cross, each
+through a ``sf_sync``; data words cross only as qualified holding registers.
+
+Each domain has its own active-low reset. ``sf_reset`` synchronizes it with
+two flops, then distributes it through two further register stages to the
+leaves that reset the control flops synchronously. All other flops have no
+reset, because the kit's scan flops have none; only control state is reset.
+
+Each port group has a port-open flag, a register that is cleared in the cycle
+after the synchronizer output asserts and set only one cycle after the
+last leaf has released and, in the core, the configuration has been applied.
+It qualifies every ready and valid output of its group. On assertion the flags
+fall one cycle before the leaves, so no port accepts a transfer while the
+logic behind it is in reset.
+
+Reset timing, in cycles of the domain's clock from the pin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Event
+     - Cycle
+   * - Synchronizer output asserts
+     - 2
+   * - Port-open flags fall
+     - 3
+   * - Leaves assert
+     - 4
+   * - All control flops reset (one edge with the leaf asserted)
+     - 5
+
+A reset held for 8 cycles covers this with three cycles of margin, and clears
+every pipeline stage, FIFO pointer and handshake of the domain. After the pin
+rises, the leaves release four cycles later; the ports of the APB domain open
+one cycle after that, and those of the core once the configuration has been
+applied (see ``interface.rst``).
+
+Modes, scan and clock gating
+----------------------------
+
+In ``func`` both clocks run at their functional periods. In ``shift``,
+``scan_en`` is 1, both clocks run at 100 MHz and every chain shifts on its own
+clock. Chains 0 to 14 hold ``clk`` flops and chain 15 holds ``pclk`` flops, so
+no lockup latches are needed. Synchronizer flops stay off the chains, and no
+chain ends on a synchronizer's first stage. The scan flops are swapped in after
+the floorplan and stitched by location after the first global placement.
+
+Clock gating covers every pipeline stage bank, FIFO entry bank, scale bank,
+sorter bank, sample buffer and write-port stage. Every gate is an
+``sf_clock_gate`` with its test enable on ``scan_en``. A gate's enable is a
+shallow function of registers, because the ICG's clock pin sees an earlier
+clock than the flops it drives. Each enable is the OR of the bank's load
+condition, its clear and its reset leaf, so that a bank that holds control
+state is clocked during reset and at every clear. The sorter is one bank,
+enabled by candidate valid, clear or reset; its entries choose hold, shift,
+load or clear by D-side muxes.
+
+Floorplan
+---------
+
+The macros are placed upright (R0) or mirrored about the vertical axis (MY),
+never rotated: ASAP7's fins and gates run one way over the whole die, and a
+turned memory could not be made even though the abstract would route.
+
+Each macro is 84 um tall, so it spans the height of the band. The lanes that
+read a macro sit next to it, which groups the macros by lane pair: the west
+group holds ``u_factor_sram0``, ``u_factor_sram2`` and ``u_extra_sram0``
+(rows 4w and 4w+1, lanes 0 and 1), the east group ``u_factor_sram1``,
+``u_factor_sram3`` and ``u_extra_sram1`` (lanes 2 and 3). The west group is
+mirrored so that its pin edges face east, towards the band, and the east group
+is upright with its pins facing west.
+
+The core height is the macro height plus a margin for the rows above and below
+it, which get no taps and are blocked. The core area follows from the
+synthesized cell area A and the macro area of 8,427 um2 at the starting
+utilization of 53%: (A + 8,427) / 0.53. With a height of about 88 um the
+width is that area divided by the height, and the die keeps an aspect between
+4:1 and 5:1. At an aspect of 4 the core is about 352 x 88 um and needs about
+7,990 um2 of cells; ``SORT_DEPTH`` is chosen with the first synthesis to bring
+the placed cell count nearest 53,000 within this outline. The frozen outline
+and its figures are in the README.
+
+* The lanes, read skids and the write path's second stage sit beside the
+  macro groups; the FIFOs, the stall source, the arbiter and the sorter take
+  the centre of the band; the sampler and token output sit in the north centre
+  below their pins, and the register file next to the APB pins.
+* Logit and vector pins use the south edge, ``logit_data[31:0]`` towards the
+  west lanes and ``logit_data[63:32]`` towards the east lanes.
+* ``wr_data[127:0]`` lies on the north edge towards the west group and
+  ``wr_data[255:128]`` towards the east group, with the token output and APB
+  pins in the north centre. The write port is registered next to its pins and
+  drives the macros from a second stage.
+* Clocks, resets other than ``presetn``, and scan enter on the west edge.
+* The grid uses M1 and M2 rails, straps on M5 and M6 and M8 and M9 for the
+  block's supply pins, with M7 for signals. The macros' M4 supply pins are
+  reached by M5 straps over the macros.
+
+Timing report of the stall and the key broadcast
+------------------------------------------------
+
+The report lists, at SS and FF from the routed design, every endpoint reached
+from the four ``full_q`` registers of ``u_fifo0`` to ``u_fifo3`` and from the
+candidate register of ``u_sorter``, with setup and hold slack. No exception
+covers these nets. The registers are found by these names, which the RTL
+keeps.
