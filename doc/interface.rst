@@ -197,19 +197,20 @@ zero). Software writes every word of a group that it opens; a row whose word
 was never written since power-up has an undefined key.
 
 Extra-row beats are ordered against tokens. Let T be the number of tokens whose
-factor beats have all been accepted when an extra-row beat is offered. The beat
-is accepted only after the block has finished scoring the extra rows of tokens
-0 to T-1, and it applies from token T on. ``wr_ready`` is 0 while such a beat
-waits, which also holds back the factor beats behind it. This never deadlocks,
-because the tokens that the beat waits for need no later write beat.
+factor beats have all been accepted when an extra-row beat is accepted. The
+beat is written into the store only after the block has finished scoring the
+extra rows of tokens 0 to T-1, and it applies from token T on. While it waits
+inside the block, up to two more beats are accepted behind it, and then
+``wr_ready`` stays 0 until it has been written. This never deadlocks, because
+the tokens that the beat waits for need no later write beat.
 
 Token output
 ~~~~~~~~~~~~
 
 Each token's index appears on ``tok_data[17:0]``, ``tok_valid`` = 1, in token
 order. While ``tok_ready`` is 0 the block keeps the token and finishes scoring
-and sampling at most one more token, then stops taking new beats on the other
-ports. No token is dropped or repeated.
+and sampling at most one more token, then stops taking new logit and write
+beats. The hidden-vector buffer still fills if it is empty. No token is dropped or repeated.
 
 Configuration registers
 -----------------------
@@ -374,15 +375,21 @@ is marked unopened, so extra rows score with a zero correction until they are
 written again.
 
 After ``rst_n`` rises, the core requests the configuration. The register file
-answers with a transfer of its current contents, with the seed-load flag set,
-and the core applies it at once. Only then do the core's ready and valid
-outputs open. The core therefore needs ``pclk`` running and ``presetn`` high to
-leave reset; STATUS.CORE_READY shows when it has.
+answers with a transfer of its current contents, as they read, with the
+seed-load flag set. The core stages that copy like any other and applies it at
+the first token start. Only once it has captured a copy do the core's ready and
+valid outputs open. The core therefore needs ``pclk`` running and ``presetn``
+high to leave reset; STATUS.CORE_READY shows when it has. A transfer that was
+pending when the core was reset is captured once the core leaves reset, and
+then stands for the requested copy. The first copy that the core captures after
+its reset always loads the seed, because the generator was reset too.
 
 After ``presetn`` rises alone, the register file transfers its reset values,
-with the seed-load flag set, as if APPLY had been written. PENDING is 1 until
-the core acknowledges, and the core applies the values at its next token
-start. Software that wants other values writes them after PENDING falls and
+with the seed-load flag set, as if APPLY had been written. PENDING reads 1 from
+the first access after ``pready`` returns until the core acknowledges, and the
+core applies the values at its next token start. Every copy that the core
+captures also makes it send its status again, so STATUS is correct again once
+PENDING has fallen. Software that wants other values writes them after PENDING falls and
 writes APPLY again.
 
 The first cycle in which each port can accept a transfer after its reset is

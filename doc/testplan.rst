@@ -1,0 +1,443 @@
+Sablefish-SMP verification plan
+===============================
+
+We check ``sablefish`` at its ports against the reference model in
+``model/sablefish_model.py``. The model implements the number formats of
+``plan.rst`` and the configuration rules of ``interface.rst``, and
+``model/gen_cases.py`` uses it to write one set of case files for every
+testbench run into ``tests/cases/``. The testbench drives the ports from a
+case, compares every token on the ``tok`` port with the expected index and
+checks the port rules of ``interface.rst`` with assertions. The bench reads
+its cases with ``$readmemh`` only and writes no files.
+
+Stimulus generator
+------------------
+
+The model and the testbench share one generator. It supplies the full-size
+workload, which is too large for files, and every token record and extra-row
+event whose source is ``prng``. All arithmetic is on 64 bits, modulo
+2\ :sup:`64`, with logical shifts.
+
+* A stream is started with ``init(seed32, stream)``: the state is
+  ``((seed32 << 8) | stream) * 0x9E3779B97F4A7C15``, and 1 when that is 0.
+* ``next`` updates the state by ``s ^= s << 13``, ``s ^= s >> 7``,
+  ``s ^= s << 17`` and returns it.
+
+There are four streams: 1 for logit beats, 2 for factor beats, 3 for hidden
+vectors and 4 for extra-row beats. A stream runs on across the tokens of a
+case, so token 1 continues where token 0 stopped. A case starts the streams
+again only where its token record says so (see Token records).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Beat
+     - Contents
+   * - Logit
+     - x = next(logit). Lane i takes raw16 = (x >> 16i) AND 0xFFFF. In the
+       ``shaped`` mode the BF16 value is (raw16 AND 0x8000) OR
+       ((118 + ((raw16 >> 7) AND 15)) << 7) OR (raw16 AND 0x7F). In the
+       ``raw`` mode it is raw16 itself, so zero, subnormal, infinity and NaN
+       encodings all occur.
+   * - Factor beat b of a token
+     - Rows r = 0 to 3 are four successive next(factor) values, row r on
+       ``wr_data[64r+63:64r]``. When b mod 8 = 0 one more value y = next(factor)
+       gives ``wr_scale`` = 123 + (y AND 7). On the other beats ``wr_scale``
+       is driven as 0, which the design ignores.
+   * - Hidden vector
+     - x = next(hvec) is ``hvec_data`` and y = next(hvec) gives
+       ``hvec_scale`` = 123 + (y AND 7).
+   * - Extra-row beat, word address a
+     - Rows r = 0 to 3 are four successive next(extra) values. When a mod 8 = 0
+       one more value y = next(extra) gives ``wr_scale`` = 123 + (y AND 7).
+       Unless a case places them otherwise, the beats are written before the
+       first token in ascending a, from 0 to E/4 - 1.
+
+The workload uses seed 1 and the ``shaped`` mode, with V = 131,072,
+E = 1,024, top_k = K (``SORT_DEPTH``), ``TEMP`` = 0x1715 and ``SEED`` = 1, so
+the first token loads the seed. It runs 2 tokens, with the extra rows written
+first and no back-pressure: every source offers a beat in every cycle in which
+it can, and ``tok_ready`` is 1. The bench prints
+``FIGURE cycles_per_token N``, where N is the number of cycles from the
+``tok_valid`` and ``tok_ready`` transfer of token 0 to that of token 1.
+
+Case files
+----------
+
+A case ``NAME`` is a set of hex files in ``tests/cases/``, named after the
+testbench run (``+test=NAME``). Every file holds hex words for ``$readmemh``,
+one record to a line, and begins with a ``//`` comment line that names
+``model/gen_cases.py`` as its generator. A line may end in a ``//`` comment.
+The bench sizes its arrays from the header and loads only the files that the
+header calls for. The explicit files hold every beat of every explicit
+record, lost tokens included, in record order. The data of an explicit record
+therefore starts after the beats of the explicit records before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - File
+     - Word
+     - Contents
+   * - ``NAME.cfg.hex``
+     - 32 bits
+     - Header of 16 words, then one token record of 32 words per token
+   * - ``NAME.extra.hex``
+     - 32 bits
+     - Extra-row events, 4 words each (present when the header counts any)
+   * - ``NAME.expect.hex``
+     - 32 bits
+     - Expected result, 2 words per token record
+   * - ``NAME.logit.hex``
+     - 64 bits
+     - Every logit beat of the explicit records, in stream order
+   * - ``NAME.factor.hex``
+     - 264 bits
+     - Every factor beat of the explicit records, ``{wr_scale, wr_data}``
+   * - ``NAME.hvec.hex``
+     - 72 bits
+     - One hidden vector per explicit record, ``{hvec_scale, hvec_data}``
+   * - ``NAME.xdata.hex``
+     - 264 bits
+     - One extra-row beat per explicit event, ``{wr_scale, wr_data}``
+
+In the ``.factor`` and ``.xdata`` files a beat that opens no group carries a
+nonzero ``wr_scale``, which the design must ignore.
+
+Header
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 68
+
+   * - Word
+     - Name
+     - Meaning
+   * - 0
+     - format
+     - 0x53460001. The bench fails on any other value
+   * - 1
+     - K
+     - ``SORT_DEPTH`` that the expected results were made for. The bench reads
+       ``ID`` first and fails when ``ID[7:0]`` differs
+   * - 2
+     - tokens
+     - Number of token records N
+   * - 3
+     - explicit records
+     - Number of token records with explicit data. When not 0 the bench loads
+       the ``.logit``, ``.factor`` and ``.hvec`` files
+   * - 4
+     - extra events
+     - Number of extra-row events
+   * - 5
+     - pacing seed
+     - Seed of the idle-cycle draws (below)
+   * - 6
+     - gaps
+     - Idle probability in 1/256 for ``logit_valid`` ``[7:0]``,
+       ``hvec_valid`` ``[15:8]``, ``wr_valid`` ``[23:16]`` and ``tok_ready``
+       ``[31:24]``. 0 means never idle
+   * - 7
+     - cycle limit
+     - When not 0, the bench prints ``FIGURE cycles_per_token N`` and fails
+       when N exceeds it
+   * - 8
+     - timeout
+     - Run length limit in ``clk`` cycles. Reaching it fails the run
+   * - 9
+     - APB checks
+     - 1: run the register access checks (below) before record 0
+   * - 10
+     - explicit events
+     - Number of extra-row events with explicit data. When not 0 the bench
+       loads the ``.xdata`` file
+   * - 11 to 15
+     - \-
+     - 0
+
+The register access checks write 0xFFFFFFFF to ``VOCAB``, ``EXTRA``,
+``TEMP``, ``TOPK`` and ``SEED`` and read back 0x3FFFC, 0x7FC, 0xFFFF, 0x7F and
+0xFFFFFFFF. ``ID`` must read 0x534601KK and ``CTRL`` 0. A write to ``ID``, to
+``STATUS`` or to offset 0x024, and a read of 0x024, return ``pslverr`` = 1, and
+the read returns ``prdata`` = 0. Record 0 of such a case writes all five
+registers again.
+
+The idle draws do not change any expected result. Each paced port has its own
+stream of the shared generator, ``init(pacing seed, 5)`` for logit,
+6 for hvec, 7 for the write port and 8 for ``tok_ready``. In every cycle the
+port draws d = next() AND 0xFF and stays idle (valid or ready 0) when
+d < gap. A beat that is not accepted is offered again unchanged.
+
+Token records
+~~~~~~~~~~~~~
+
+Record t starts at word 16 + 32t. Token records are in stream order: the
+n-th record gives the n-th group of logit beats, factor beats and the n-th
+hidden vector that the bench offers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - Word
+     - Name
+     - Meaning
+   * - 0
+     - reinit
+     - 1: every ``prng`` stream is started again here with
+       ``init(seed, stream)``. Always 1 in record 0 and in the record after a
+       core reset
+   * - 1
+     - seed
+     - Stream seed for reinit
+   * - 2
+     - source
+     - 0: ``prng`` in the ``shaped`` mode, 1: ``prng`` in the ``raw`` mode,
+       2: explicit. A ``prng`` record draws from the streams, an explicit one
+       leaves them untouched
+   * - 3
+     - beats
+     - V/4 of the configuration that the token uses, after clamping. The bench
+       offers exactly this many logit and factor beats for the token
+   * - 4
+     - extra words
+     - E/4 of that configuration, for messages only
+   * - 5
+     - APB timing
+     - 0: none, 1: before, 2: inside, 3: boundary (below)
+   * - 6
+     - writes
+     - Registers to write, in this order: ``[0]`` ``VOCAB``, ``[1]``
+       ``EXTRA``, ``[2]`` ``TEMP``, ``[3]`` ``TOPK``, ``[4]`` ``SEED``; then
+       ``[8]`` writes 1 to ``CTRL``
+   * - 7 to 11
+     - values
+     - ``pwdata`` for ``VOCAB``, ``EXTRA``, ``TEMP``, ``TOPK`` and ``SEED``
+   * - 12
+     - delay
+     - Boundary timing only: cycles of ``clk`` from the ``CTRL`` write's
+       completion to the first offer of the token's first factor beat
+   * - 13
+     - pending probe
+     - ``[16]`` set: right after the ``CTRL`` write, write ``TEMP`` =
+       ``[15:0]``, expect ``pslverr`` = 1 and read back the old value
+   * - 14
+     - reset
+     - 0: none, 1: ``rst_n``, 2: ``presetn``, 3: both
+   * - 15
+     - reset beat
+     - The pin falls in the first cycle in which every earlier token has been
+       transferred on ``tok`` and at least this many factor beats of this
+       token have been accepted
+   * - 16
+     - reset length
+     - Cycles of the domain's own clock for which each pin is held low
+   * - 17
+     - hold beat
+     - ``tok_ready`` is held 0 from the acceptance of this logit beat of the
+       token (index within the token); 0xFFFFFFFF: no hold
+   * - 18
+     - hold length
+     - Length of that hold in ``clk`` cycles
+   * - 19 to 31
+     - \-
+     - 0
+
+The APB timing places the record's register writes against the streams.
+Every register write is read back, and the bench expects ``pslverr`` = 0 on
+it. After a ``CTRL`` write the bench polls ``STATUS`` until PENDING is 0, and
+it never offers the first factor beat of a token while such a sequence is
+running.
+
+* Before: the sequence starts once every factor beat of the earlier records
+  has been accepted, and the token's first factor beat waits for its end. The
+  token uses the new configuration.
+* Inside: the sequence starts once the token's first factor beat has been
+  accepted, and the token's hidden vector is held back until it has ended.
+  The new configuration therefore reaches the core after the writer's token
+  start and before the sequencer's, and it must apply from the next token on.
+* Boundary: as before, but the token's first factor beat is offered ``delay``
+  cycles after the ``CTRL`` write completes, without waiting for PENDING. The
+  copy may land on either side of the token start, and the expected file gives
+  both outcomes. Such a record changes only ``TEMP`` and ``TOPK``, so that
+  the beat counts and the generator do not depend on the outcome.
+
+A reset record drives the pins at the reset beat while every source keeps
+offering. After ``rst_n``, the token of the record and any later beats already
+accepted are lost, and every driver starts again at the next record, the APB
+driver included. After ``presetn``, alone or with ``rst_n``, the APB driver
+waits for ``pready``, reads the five configuration registers, checks their
+reset values and polls ``STATUS`` until PENDING is 0. After ``presetn`` alone
+no token is lost, and the first factor beat of the next record waits for these
+reads.
+
+Extra-row events
+~~~~~~~~~~~~~~~~
+
+Each event is four words: the record t, the factor beat count b (0 to
+beats - 1), the word address a and the source (0: stream 4 of the generator,
+1: the next word of ``.xdata``). The write driver offers the event's
+beat, with ``wr_extra`` = 1 and ``wr_addr`` = a, after exactly b factor beats
+of record t have been accepted and before the next factor beat. Events at one
+place go in file order. The beat applies from token t on, because t tokens
+have all their factor beats accepted when it is offered. Stream 4 runs on
+across the ``prng`` events in file order and restarts with the other streams
+at a reinit.
+
+Expected results
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Word
+     - Meaning
+   * - 0
+     - ``[24]`` the token is emitted, ``[17:0]`` its index. ``[24]`` = 0 for
+       a token lost to a core reset
+   * - 1
+     - ``[24]`` an alternative exists (boundary timing), ``[17:0]`` the
+       alternative index
+
+The comment at the end of each line gives the configuration that the token
+uses, for messages.
+
+The bench matches emitted tokens to the records with ``[24]`` = 1 in order
+and fails on a wrong index, a missing token or an extra one. At the end it
+reads ``STATUS`` after 20 ``pclk`` cycles and checks that TOKENS equals the
+number of tokens emitted since the last core reset.
+
+Checks in every run
+-------------------
+
+* ``logit_ready``, ``hvec_ready``, ``wr_ready`` and ``tok_valid`` have no
+  combinational path from an input (checked by the assertion that they change
+  only at clock edges), and ``tok_valid`` and ``tok_data`` hold until the
+  transfer. ``tok_data[31:18]`` is 0.
+* From the third rising ``clk`` edge after ``rst_n`` falls until the core
+  reopens, the three readies and ``tok_valid`` are 0. ``pready`` is 0 from the
+  third ``pclk`` edge after ``presetn`` falls.
+* No ready, ``tok_valid`` or ``pready`` is 1 before the fifth rising edge of
+  its clock after its pin rises. Every source offers a beat in every cycle
+  around the release, so a beat taken early shows as a wrong token.
+* While ``tok_ready`` is held 0, the logit beats accepted after ``tok_valid``
+  rose never exceed the beats of the next two records.
+* ``scan_out`` is 0.
+
+Runs
+----
+
+There are ten cases. ``reset_core`` and ``reset_both`` run a second time at
+the minimum reset length of 8 cycles and another pacing seed, which makes
+twelve runs. Together they must take less than 40 s on the RTL in Verilator.
+The full-size tokens (two in ``workload``, one in each ``reset_both`` run)
+account for most of the time. The token counts below are those of K = 64.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Run
+     - Findings
+     - What it covers
+   * - ``workload``
+     - S6
+     - The shared workload above, two full-size tokens from the generator. The
+       throughput budget with the ping-pong hand-over is checked as
+       ``FIGURE cycles_per_token`` at most 33,500. ``VOCAB`` is written as
+       0x3FFFC, so the clamp of V to 131,072 is on this path too
+   * - ``backpressure``
+     - \-
+     - Eight tokens from the generator at V from 1,024 to 2,048 and E = 256,
+       one of them in the ``raw`` mode. Every source and ``tok_ready`` have
+       idle cycles, and one ``tok_ready`` hold lasts 8,000 cycles
+   * - ``ascending``
+     - R1, R2
+     - Token 0 has keys rising strictly with the entry index, base and extra
+       rows, so every key passes the filter and the FIFOs run full. Token 1
+       has every key below token 0's K-th key, so a filter left at the old
+       threshold would pass none of them. Token 2 repeats token 0 at c = 0
+   * - ``stalls``
+     - R1
+     - Rising keys at V = 2,048 and E = 1,024 keep the FIFOs full through the
+       base beats, the half hand-over and the extra phase. ``tok_ready`` holds
+       of 2,500 cycles start at logit beats 100, 256 and 511, and the logit
+       and write ports have idle cycles
+   * - ``config``
+     - R4, S2, S5
+     - V, E, ``TEMP``, ``TOPK`` and ``SEED`` change on most tokens. One
+       configuration lands inside the window between the writer's token start
+       and the sequencer's, one at a token boundary, and one changes
+       ``TEMP`` alone, which must not restart the generator. Register access
+       checks: ``ID``, reserved bits, ``pslverr`` on ``ID``, ``STATUS`` and
+       unknown offsets, and on a write while PENDING
+   * - ``limits``
+     - \-
+     - V = 4 (``VOCAB`` written 0 and 4), E = 0 and 1,024 (``EXTRA`` above the
+       limit), ``TOPK`` 0, 1, K and above K, c = 0, 1 and 0xFFFF, zero,
+       subnormal, infinity and NaN logits, scale bytes 0, 254 and 255 on the
+       vector, factor and extra rows, saturated keys with ties broken by
+       index, the saturating add at both ends, and rounding ties in the BF16
+       conversion and the correction, each set so that the greedy token shows
+       the rounding. The last eight tokens load seeds chosen for their draw:
+       u exactly on a running sum (the first sum above u wins, not one equal
+       to it), weights at p = 15 and p = 16, the widest key distance, and
+       draws that tell every table entry T[0] to T[63] from its neighbour
+       values
+   * - ``extra_order``
+     - R5
+     - Extra-row beats between factor beats, before a token, after the last
+       but one factor beat, and twice to one address. Each event gives a new
+       greatest key, and most tokens are greedy, so the token from which the
+       beat applies shows in the result
+   * - ``reset_core``
+     - R3, S3, S4
+     - ``rst_n`` in mid-traffic during a generated token of V = 4,096. The
+       ports close in time, the lost token is not emitted, the extra rows
+       score 0 until rewritten, and the acknowledged configuration returns
+       with its seed loaded. Registers written without APPLY before the reset
+       are part of the resend
+   * - ``reset_apb``
+     - R3, S4
+     - ``presetn`` in mid-token. The running token finishes with its own
+       configuration, the reset values are transferred with the seed-load
+       flag, and a copy written after PENDING falls replaces them before the
+       next token, with the flags ORed
+   * - ``reset_both``
+     - R3, S3
+     - Both resets in mid-traffic. The next token runs at the register reset
+       values (V = 131,072, E = 0, c = 0x1715, top_k = K, seed 0), then a
+       written configuration follows with the extra rows unopened
+
+R6 and S1 concern the floorplan and have no testbench run.
+
+Model and cases
+---------------
+
+``python3 -m unittest tests/test_model.py`` runs the model's self-test, which
+holds hand-worked values for every number format and configuration rule and
+compares ``tests/cases/`` with a fresh run of the generator. After
+``SORT_DEPTH`` changes, ``python3 model/gen_cases.py --sort-depth K`` writes
+the cases again.
+
+The generator also checks each case against the fault that it is meant to
+find. It fails when a case gives the same tokens under the wrong rule, which
+it does for these rules:
+
+* every transfer loads the seed (``config``);
+* the token inside the window takes the new ``TEMP`` and ``TOPK``
+  (``config``);
+* a second copy replaces the seed-load flag instead of ORing it
+  (``reset_apb``);
+* a core reset keeps the extra-row groups open (``reset_core``,
+  ``reset_both``);
+* an extra-row beat applies one token late (``extra_order``).
+
+It also checks that the rising tokens of ``ascending`` and ``stalls`` rise
+strictly, that token 1 of ``ascending`` stays below token 0's K-th key, and
+that the two outcomes of a boundary record differ.
