@@ -427,6 +427,71 @@ and its figures are in the README.
   block's supply pins, with M7 for signals. The macros' M4 supply pins are
   reached by M5 straps over the macros.
 
+Outline figures
+~~~~~~~~~~~~~~~
+
+The figures below come from ``make place SORT_DEPTH=N`` on one state of the
+RTL (``cat rtl/*.sv | sha256sum`` begins ``b0f51c499c36``). The cell area A is
+the LEF area of the synthesized standard cells, before the scan flops are
+swapped in.
+
+* Height: the macro is 84 um tall, and 2.16 um (eight rows) are kept above and
+  below it. The core has 328 rows of 0.27 um, 88.56 um in all, and the die
+  adds 1.08 um on each side for the pins, 90.72 um.
+* Width: the core width is (A + 8,427) / 0.53 divided by 88.56 um, rounded up
+  to a site.
+* Macro groups: each is 3 x 16.72 + 2 x 4.32 = 58.80 um wide, with a 4.32 um
+  channel between macros for the pin escapes on M5 and M6, and a 4.32 um halo
+  on its pin side. Each end of the core is thus closed to cells over 63.12 um,
+  and the band for cells is the core width less 126.24 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - SORT_DEPTH 64
+     - 80
+     - 96
+   * - Synthesized cells
+     - 46,010
+     - 50,742
+     - 55,870
+   * - Cell area A (um2)
+     - 7,373
+     - 8,140
+     - 8,934
+   * - Core area (um2)
+     - 29,813
+     - 31,262
+     - 32,758
+   * - Core (um)
+     - 336.64 x 88.56
+     - 353.00 x 88.56
+     - 369.90 x 88.56
+   * - Die (um)
+     - 338.80 x 90.72
+     - 355.16 x 90.72
+     - 372.06 x 90.72
+   * - Die aspect
+     - 3.73
+     - 3.91
+     - 4.10
+   * - Placed cells, taps aside
+     - 48,003
+     - 53,298
+     - 58,441
+
+At ``SORT_DEPTH`` = 64 the cells are too few for a 4:1 die. A die of 4:1 is
+362.88 um wide, so the core is 360.72 x 88.56 um (31,946 um2) and needs
+A = 0.53 x 31,946 - 8,427 = 8,504 um2. Each sorter entry adds about 48 um2,
+so 4:1 is reached from a depth of about 88. The depth that places nearest
+53,000 cells is 80, whose die is 3.91:1; at 96 the die is 4.10:1 with about
+58,400 placed cells.
+
+``make image`` draws the placed layout of the last run into
+``doc/sablefish_placed.png`` (here ``SORT_DEPTH`` = 64).
+
 Timing report of the stall and the key broadcast
 ------------------------------------------------
 
