@@ -217,7 +217,8 @@ Configuration registers
 
 The register file sits on ``pclk``. Every access takes two cycles (``pready``
 is 1 in the access phase) once the APB logic is out of reset. Reserved bits
-read as 0 and ignore writes.
+read as 0 and ignore writes. A register reads back the field as written; the
+limits in the table apply to the copy that is sent to the core.
 
 .. list-table::
    :header-rows: 1
@@ -378,8 +379,11 @@ After ``rst_n`` rises, the core requests the configuration. The register file
 answers with a transfer of its current contents, as they read, with the
 seed-load flag set. The core stages that copy like any other and applies it at
 the first token start. Only once it has captured a copy do the core's ready and
-valid outputs open. The core therefore needs ``pclk`` running and ``presetn``
-high to leave reset; STATUS.CORE_READY shows when it has. A transfer that was
+valid outputs open. When both resets are low together, a copy that was already
+in flight when the reset fell can reopen the core before ``presetn`` rises; the
+transfer of the register reset values then follows and applies from the next
+token start. Unless a copy was in flight, the core therefore needs ``pclk`` running and
+``presetn`` high to leave reset; STATUS.CORE_READY shows when it has. A transfer that was
 pending when the core was reset is captured once the core leaves reset, and
 then stands for the requested copy. The first copy that the core captures after
 its reset always loads the seed, because the generator was reset too.

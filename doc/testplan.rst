@@ -43,14 +43,14 @@ again only where its token record says so (see Token records).
    * - Factor beat b of a token
      - Rows r = 0 to 3 are four successive next(factor) values, row r on
        ``wr_data[64r+63:64r]``. When b mod 8 = 0 one more value y = next(factor)
-       gives ``wr_scale`` = 123 + (y AND 7). On the other beats ``wr_scale``
+       gives ``wr_scale`` = 116 + (y AND 7). On the other beats ``wr_scale``
        is driven as 0, which the design ignores.
    * - Hidden vector
      - x = next(hvec) is ``hvec_data`` and y = next(hvec) gives
-       ``hvec_scale`` = 123 + (y AND 7).
+       ``hvec_scale`` = 116 + (y AND 7).
    * - Extra-row beat, word address a
      - Rows r = 0 to 3 are four successive next(extra) values. When a mod 8 = 0
-       one more value y = next(extra) gives ``wr_scale`` = 123 + (y AND 7).
+       one more value y = next(extra) gives ``wr_scale`` = 116 + (y AND 7).
        Unless a case places them otherwise, the beats are written before the
        first token in ascending a, from 0 to E/4 - 1.
 
@@ -336,7 +336,15 @@ There are ten cases. ``reset_core`` and ``reset_both`` run a second time at
 the minimum reset length of 8 cycles and another pacing seed, which makes
 twelve runs. Together they must take less than 40 s on the RTL in Verilator.
 The full-size tokens (two in ``workload``, one in each ``reset_both`` run)
-account for most of the time. The token counts below are those of K = 64.
+account for most of the time. The token counts below are those of K = 96.
+
+``+reset_cycles=N`` overrides the reset length of every record. Before its
+case starts, each of the three reset runs also sweeps a reset of its own kind,
+at the minimum length, through every ``clk`` cycle of an APPLY transfer (92
+steps). Each step ends with a probe token whose index the bench computes
+itself from the sampler arithmetic of the specification, so the sweep needs no
+case file. The sweep covers the configuration handshake only, not the status
+handshake.
 
 .. list-table::
    :header-rows: 1

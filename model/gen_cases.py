@@ -877,7 +877,7 @@ def compare(folder, sort_depth):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases.")
-    parser.add_argument("--sort-depth", type=int, default=64)
+    parser.add_argument("--sort-depth", type=int, default=96)
     parser.add_argument("--out", type=Path, default=Path(__file__).resolve().parents[1] / "tests" / "cases")
     parser.add_argument("--check", action="store_true", help="compare --out with a fresh run")
     parser.add_argument("cases", nargs="*")

@@ -62,19 +62,19 @@ def logit_beat(stream, raw=False):
 
 def factor_beat(stream, beat):
     rows = [stream.next() for _ in range(4)]
-    scale = 123 + (stream.next() & 7) if beat % 8 == 0 else 0
+    scale = 116 + (stream.next() & 7) if beat % 8 == 0 else 0
     return rows, scale
 
 
 def hidden_vector(stream):
     data = stream.next()
-    scale = 123 + (stream.next() & 7)
+    scale = 116 + (stream.next() & 7)
     return data, scale
 
 
 def extra_beat(stream, address):
     rows = [stream.next() for _ in range(4)]
-    scale = 123 + (stream.next() & 7) if address % 8 == 0 else 0
+    scale = 116 + (stream.next() & 7) if address % 8 == 0 else 0
     return rows, scale
 
 

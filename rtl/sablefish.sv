@@ -1,6 +1,6 @@
 // Output-head sampler block with adapter correction and top-K sampling.
 module sablefish #(
-  parameter int SORT_DEPTH = 64
+  parameter int SORT_DEPTH = 96
 ) (
   input  logic         clk,
   input  logic         rst_n,

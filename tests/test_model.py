@@ -177,7 +177,7 @@ class Generators(unittest.TestCase):
     def test_factor_scale_only_on_group_start(self):
         stream = m.Stream(3, 2)
         rows, scale = m.factor_beat(stream, 8)
-        self.assertTrue(123 <= scale <= 130)
+        self.assertTrue(116 <= scale <= 123)
         rows, scale = m.factor_beat(stream, 9)
         self.assertEqual(scale, 0)
 

@@ -1,0 +1,76 @@
+#!/bin/bash
+set -u
+cd "$(dirname "$0")/../.."
+run=${1:-current}
+work=$(realpath -m "${2:-build/own/$run/tests}")
+place=build/flow/$run/place
+mkdir -p "$work"
+misses=0
+
+# Runs a make target of the checks and compares its exit status with the expectation.
+check() {
+  local expect=$1 name=$2
+  shift 2
+  make --no-print-directory "$@" RUN="$run" > "$work/$name.log" 2>&1
+  local status=$?
+  local line
+  line=$(grep -m1 -E 'FAIL|^Error' "$work/$name.log")
+  if [ "$expect" = fail ] && [ $status -ne 0 ]; then
+    echo "$name: fails as expected: $line"
+  elif [ "$expect" = pass ] && [ $status -eq 0 ]; then
+    echo "$name: passes as expected"
+  else
+    echo "$name: MISS, expected $expect, exit $status (see $work/$name.log)"
+    misses=$((misses + 1))
+  fi
+}
+
+for file in sablefish.odb sablefish.def sablefish.v scan_chains.tsv scan_order.txt; do
+  [ -f "$place/$file" ] || { echo "missing $place/$file"; exit 1; }
+done
+placed="TIMING_DB=$(realpath $place/sablefish.odb) TREE_BUILT=0"
+
+# SCAN SHIFT
+check pass scan_placed scan-shift SCAN_NETLIST="$place/sablefish.v" OWN_REPORTS="$work/scan_placed"
+python3 tests/own/rewire_scan_input.py "$place/sablefish.v" "$place/scan_order.txt" 3 "$work/rewired.v" > "$work/rewired.txt" || exit 1
+check fail scan_rewired scan-shift SCAN_NETLIST="$work/rewired.v" OWN_REPORTS="$work/scan_rewired"
+pair=$(awk -F'\t' 'NR > 1 && $2 == "clk" { if ($3 in seen) { print seen[$3], $1; exit } seen[$3] = $1 }' "$place/scan_chains.tsv")
+[ -n "$pair" ] || { echo "no two clk chains of one length in $place/scan_chains.tsv"; exit 1; }
+set -- $pair
+python3 tests/own/rewire_scan_input.py "$place/sablefish.v" "$place/scan_order.txt" "$1" "$work/swapped.v" --swap "$2" \
+  > "$work/swapped.txt" || exit 1
+check fail scan_swapped scan-shift SCAN_NETLIST="$work/swapped.v" OWN_REPORTS="$work/scan_swapped"
+awk -F'\t' 'BEGIN { OFS = "\t" } $1 == "0" { $4 = ($4 == "inverting") ? "non-inverting" : "inverting" } { print }' \
+  "$place/scan_chains.tsv" > "$work/flipped_chains.tsv"
+check fail scan_polarity scan-shift SCAN_NETLIST="$place/sablefish.v" SCAN_CHAINS="$work/flipped_chains.tsv" \
+  OWN_REPORTS="$work/scan_polarity"
+
+# VT AND UTILIZATION
+check pass vt_placed vt-util VT_DEF="$place/sablefish.def" OWN_REPORTS="$work/vt_placed"
+sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' "$place/sablefish.def" > "$work/all_slvt.def"
+check fail vt_slvt vt-util VT_DEF="$work/all_slvt.def" OWN_REPORTS="$work/vt_slvt"
+check fail vt_missing_lef vt-util VT_DEF="$place/sablefish.def" VT_LEFS="$work/missing.lef" OWN_REPORTS="$work/vt_missing_lef"
+
+# CLOCK REPORT
+check pass clock_placed clock-report $placed OWN_REPORTS="$work/clock_placed"
+check fail clock_missing_db clock-report TIMING_DB="$work/missing.odb" TREE_BUILT=0 OWN_REPORTS="$work/clock_missing_db"
+
+# STALL AND BROADCAST
+check pass stall_placed stall-broadcast $placed OWN_REPORTS="$work/stall_placed"
+cp constraints/func.sdc "$work/multicycle.sdc"
+cat >> "$work/multicycle.sdc" <<'SDC'
+set_multicycle_path 2 -setup -from [get_cells {u_fifo0.full_q*}]
+set_multicycle_path 1 -hold -from [get_cells {u_fifo0.full_q*}]
+SDC
+check fail stall_multicycle stall-broadcast $placed FUNC_SDC="$work/multicycle.sdc" OWN_REPORTS="$work/stall_multicycle"
+sed 's/^create_clock -name clk -period 1000 /create_clock -name clk -period 250 /' constraints/func.sdc > "$work/fast_clock.sdc"
+check fail stall_negative stall-broadcast $placed FUNC_SDC="$work/fast_clock.sdc" OWN_REPORTS="$work/stall_negative"
+cp constraints/func.sdc "$work/disabled.sdc"
+echo 'set_disable_timing -from CLK -to QN [get_cells {u_fifo3.full_q*}]' >> "$work/disabled.sdc"
+check fail stall_disabled_arc stall-broadcast $placed FUNC_SDC="$work/disabled.sdc" OWN_REPORTS="$work/stall_disabled_arc"
+env SOURCE_DB="$place/sablefish.odb" BROKEN_DB="$work/renamed.odb" $PNR_COMMAND tests/own/rename_register.tcl \
+  > "$work/renamed.log" 2>&1 || { echo "cannot write $work/renamed.odb"; exit 1; }
+check fail stall_renamed_source stall-broadcast TIMING_DB="$work/renamed.odb" TREE_BUILT=0 OWN_REPORTS="$work/stall_renamed_source"
+
+echo "$misses misses"
+[ $misses -eq 0 ]
