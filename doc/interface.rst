@@ -295,6 +295,11 @@ arrives before the first is applied replaces it, and the seed-load flags of
 both are ORed. A copy that arrives in the cycle in which a token starts is
 applied at the next token.
 
+An automatic transfer (after ``presetn``, or when the core asks after its
+reset) copies the registers as they stood before an APB write that completes
+in the same ``pclk`` cycle. That write goes into the next transfer, and a
+``SEED`` write keeps its load mark.
+
 When a token starts with a seed-load flag set, the generator is loaded with the
 seed before it is advanced for that token (see the specification for the
 generator). Without the flag, the generator continues its sequence, so a

@@ -346,6 +346,20 @@ itself from the sampler arithmetic of the specification, so the sweep needs no
 case file. The sweep covers the configuration handshake only, not the status
 handshake.
 
+``reset_core`` then runs a resend race of 33 steps. Each step pulses
+``rst_n`` for 8 cycles while the bench writes ``TOPK`` back to back with a new
+value each time, so the transfer that answers the core's request starts in
+the access phase of a write that still completes with ``pslverr`` = 0. The
+bench takes that transfer to copy the registers as they were before this
+write, a point that ``interface.rst`` does not spell out: the first refused
+write marks the transfer, and the accepted write just before it is not in the
+copy. A second pulse of 40 cycles falls 4 to 36 cycles after the first rises,
+so in some steps the core is in reset while the request is up and captures
+the copy only after it. The copy must be the same either way. Each step ends
+with a probe token whose keys all tie and whose draw is 0xFFFFFFFF, so its
+index is top_k - 1. The run fails when no step starts the transfer inside the
+second pulse, and the ``reset_core`` run at K = 96 reports 21 of 33.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 14 70
@@ -392,24 +406,37 @@ handshake.
        vector, factor and extra rows, saturated keys with ties broken by
        index, the saturating add at both ends, and rounding ties in the BF16
        conversion and the correction, each set so that the greedy token shows
-       the rounding. The last eight tokens load seeds chosen for their draw:
+       the rounding. Eight tokens then load seeds chosen for their draw:
        u exactly on a running sum (the first sum above u wins, not one equal
        to it), weights at p = 15 and p = 16, the widest key distance, and
        draws that tell every table entry T[0] to T[63] from its neighbour
-       values
+       values. The last three reach the scale banks and the far end of the
+       sample buffer. A greedy token of V = 2,048 has the scale byte 0x5F in
+       every group of both factor halves, which gives no correction, and one
+       row with D = 100 in each group, which a scale bit 5 or 7 read as 1
+       would lift above the greatest logit. A token of tied keys draws rank
+       77 (at K = 96). A token with key 99 at rank 64, between keys 100 and
+       90, draws just below the running sum of that rank at c = 0xFFFF, where
+       key bit 1 of rank 64 moves the token
    * - ``extra_order``
      - R5
      - Extra-row beats between factor beats, before a token, after the last
-       but one factor beat, and twice to one address. Each event gives a new
-       greatest key, and most tokens are greedy, so the token from which the
-       beat applies shows in the result
+       but one factor beat, and twice to one address. Most events give a new
+       greatest key, and tokens 0 to 3 are greedy, so the token from which the
+       beat applies shows in the result. Tokens 4 and 5 fill factor halves 0
+       and 1, load new seeds and are sampled. Each takes a beat to word 0
+       between its factor beats, which must leave the token's configuration
+       alone
    * - ``reset_core``
      - R3, S3, S4
      - ``rst_n`` in mid-traffic during a generated token of V = 4,096. The
        ports close in time, the lost token is not emitted, the extra rows
        score 0 until rewritten, and the acknowledged configuration returns
        with its seed loaded. Registers written without APPLY before the reset
-       are part of the resend
+       are part of the resend. The first beat offered after the reset goes to
+       word 41, which opens no group, with a scale byte of 133 that must be
+       ignored, so group 5 still scores 0. Its sweep ends with the resend
+       race described above
    * - ``reset_apb``
      - R3, S4
      - ``presetn`` in mid-token. The running token finishes with its own
@@ -423,6 +450,10 @@ handshake.
        written configuration follows with the extra rows unopened
 
 R6 and S1 concern the floorplan and have no testbench run.
+
+No token is built to show a scale bank bit stuck at 0 in factor groups 8 to
+31, or a single key or index bit of the sample buffer at ranks other than 64
+and 77. Whether a run shows such a fault has not been measured.
 
 Model and cases
 ---------------
@@ -444,7 +475,17 @@ it does for these rules:
   (``reset_apb``);
 * a core reset keeps the extra-row groups open (``reset_core``,
   ``reset_both``);
-* an extra-row beat applies one token late (``extra_order``).
+* an extra-row beat applies one token late (``extra_order``);
+* the first beat offered after a core reset opens its extra-row group with
+  its scale byte (``reset_core``);
+* an extra-row beat to word 0 between the factor beats of a token's first
+  half drops the token's seed load (``extra_order``, checked for each such
+  token on its own).
+
+Tokens can also name faults of their own, and the generator fails when the
+token comes out the same under one of them: a scale bit 5 or 7 read as 1 in
+any group of the V = 2,048 token, index bit 10 set at the drawn rank and key
+bit 1 cleared at rank 64 (``limits``).
 
 It also checks that the rising tokens of ``ascending`` and ``stalls`` rise
 strictly, that token 1 of ``ascending`` stays below token 0's K-th key, and

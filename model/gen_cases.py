@@ -44,6 +44,7 @@ class Record:
     hold_beat: Optional[int] = None
     hold_length: int = 0
     data: Optional[Callable] = None
+    faults: tuple = ()
 
 
 @dataclass
@@ -217,6 +218,14 @@ def below_threshold_token(seed):
 
 
 # CASE RUNNER
+def head_rewrite(events, number, config):
+    """True when an extra-row beat to word 0 falls between two factor beats
+    of the token's first half."""
+    last = min(config.vocab_words, 256)
+    return any(event.token == number and event.address == 0 and 0 < event.beat < last
+               for event in events)
+
+
 def apply_writes(block, record):
     for offset in WRITE_ORDER:
         if offset in record.writes:
@@ -261,6 +270,7 @@ def run_case(case, sort_depth, variant=None):
         if record.probe is not None and record.probe == block.registers.temp:
             raise ValueError(f"{case.name}: probe value equals TEMP")
 
+        first_event = True
         for event in events:
             if event.token != number:
                 continue
@@ -270,8 +280,14 @@ def run_case(case, sort_depth, variant=None):
             else:
                 rows, scale = source.extra_beat(event.address)
             block.write_extra(event.address, rows, scale)
+            if variant == "opened_at_release" and lost_before and first_event and event.beat == 0:
+                block.extra_scales[event.address // 8] = scale & 0xFF
+                block.extra_opened[event.address // 8] = True
+            first_event = False
 
         config = block.start_token()
+        if variant == ("head_rewritten", number) and head_rewrite(events, number, config):
+            config = replace(config, seed_load=False)
         if record.timing == INSIDE:
             apply_writes(block, record)
             if variant == "inside_mixed":
@@ -314,6 +330,10 @@ def run_case(case, sort_depth, variant=None):
                 raise ValueError(f"{case.name}: boundary record {number} loads the seed")
             alternative = m.sample(ranked, previous.top_k, previous.temp, draw)
         results.append(Result(True, index, alternative, config, token))
+        if variant is None:
+            for text, fault in record.faults:
+                if fault(block, config, token, draw) == index:
+                    raise AssertionError(f"{case.name}: token {number} is the same with {text}")
 
         if record.reset == RESET_APB:
             block.reset_apb()
@@ -612,6 +632,7 @@ def limits(k):
                           data=tie_tokens[0]))
     records += [Record(EXPLICIT, data=data) for data in tie_tokens[1:]]
     records += sampler_records(k)
+    records += buffer_records(k)
     return Case("limits", records, events)
 
 
@@ -638,6 +659,11 @@ def extra_order(k):
         Event(5, 32, 255, word(1, 105)),
         Event(6, 5, 255, word()),
     ]
+    # Beats to word 0 between factor beats of tokens 4 and 5, which fill
+    # factor halves 0 and 1. Both tokens load a new seed and are sampled, so a
+    # beat that reached the half's configuration would show.
+    events += [Event(4, 3, 0, word()), Event(5, 20, 0, word())]
+    events.sort(key=lambda event: (event.token, event.beat))
     records = [
         Record(EXPLICIT, reinit=True, seed=61, timing=BEFORE, apply=True,
                writes={m.REG_VOCAB: 256, m.REG_EXTRA: 1024, m.REG_TEMP: 0,
@@ -646,10 +672,14 @@ def extra_order(k):
     ]
     for number in range(1, 8):
         record = Record(EXPLICIT, data=quiet_token(0xE01 + number))
+        if number == 4:
+            record.timing, record.apply = BEFORE, True
+            record.writes = {m.REG_TEMP: 0x1800, m.REG_SEED: seed_for_draw(0xC0000000)}
         if number == 5:
-            record.timing, record.writes, record.apply = BEFORE, {m.REG_TEMP: 0x1800}, True
+            record.timing, record.apply = BEFORE, True
+            record.writes = {m.REG_SEED: seed_for_draw(0x4CCCCCCC)}
         records.append(record)
-    return Case("extra_order", records, events, variants=("extra_late",))
+    return Case("extra_order", records, events, variants=("extra_late", "head_rewritten"))
 
 
 def seed_for_draw(draw):
@@ -739,6 +769,85 @@ def sampler_records(k):
     return records
 
 
+# FAULTS THAT A RECORD MUST SHOW
+def scale_bit_set(group, bit):
+    def fault(block, config, token, draw):
+        scales = list(token.group_scales)
+        scales[group] |= 1 << bit
+        ranked = block.ranked(config, replace(token, group_scales=scales))
+        return m.sample(ranked, config.top_k, config.temp, draw)
+    return f"bit {bit} of the scale of group {group} set", fault
+
+
+def ranked_changed(position, key_mask=None, index_bits=0):
+    def fault(block, config, token, draw):
+        ranked = block.ranked(config, token)
+        key, index = ranked[position]
+        if key_mask is not None:
+            key &= key_mask
+        ranked[position] = (key, index | index_bits)
+        return m.sample(ranked, config.top_k, config.temp, draw)
+    if key_mask is not None:
+        return f"key of rank {position} masked to {key_mask & 0xFFFFFF:06x}", fault
+    return f"index of rank {position} ORed with {index_bits:x}", fault
+
+
+def draw_apart(ranked, wrong, top_k, temp, position):
+    """Draw just below the running sum of the entry at position, the first one
+    for which ranked and wrong give different tokens."""
+    weights = [m.weight(ranked[0][0] - key, temp) for key, _ in ranked[:top_k]]
+    total = sum(weights)
+    for target in range(sum(weights[:position + 1]) - 1, sum(weights[:position]) - 1, -1):
+        draw = -(-(target << 32) // total)
+        if m.sample(ranked, top_k, temp, draw) != m.sample(wrong, top_k, temp, draw):
+            return draw
+    raise ValueError(f"no draw at rank {position} separates the two rankings")
+
+
+def buffer_records(k):
+    """Tokens that reach into the scale banks and deep into the sample buffer."""
+    records = []
+
+    # Scale 0x5F at hs = 121 gives sh = -26 and no correction. One row of each
+    # group has D = 100, which a scale bit 5 or 7 read as 1 lifts above the
+    # greatest logit (1.0 at index 5). The token spans both factor halves.
+    vocab = 2048
+    logits = [bf16_of(1) if index == 5 else 0 for index in range(vocab)]
+    rows = [row_of([100]) if index % 32 == 7 else 0 for index in range(vocab)]
+    records.append(Record(
+        EXPLICIT, timing=BEFORE, apply=True,
+        writes={m.REG_VOCAB: vocab, m.REG_EXTRA: 0, m.REG_TEMP: 0, m.REG_TOPK: k},
+        data=tie_token(logits, rows, row_of([1]), 121, 0x5F),
+        faults=tuple(scale_bit_set(group, bit) for group in range(vocab // 32) for bit in (5, 7))))
+
+    # All keys tie, so the draw is uniform over the top_k ranks and lands on
+    # rank 77 (index 77, bit 10 clear).
+    vocab = 128
+    deep = min(77, k - 1)
+    records.append(Record(
+        EXPLICIT, timing=BEFORE, apply=True,
+        writes={m.REG_VOCAB: vocab, m.REG_TEMP: 0x1000, m.REG_TOPK: k,
+                m.REG_SEED: seed_for_draw(((2 * deep + 1) << 31) // k)},
+        data=tie_token([0] * vocab),
+        faults=(ranked_changed(deep, index_bits=1 << 10),)))
+
+    # Keys 100 down to rank 64, 99 there and 90 after it, at c = 0xFFFF: key
+    # bit 1 of rank 64 moves its weight by about 180, and the draw sits just
+    # below its running sum.
+    deep = min(64, k - 2)
+    keys = [100 if index < deep else 99 if index == deep else 90 for index in range(vocab)]
+    ranked = m.top_entries([(key, index) for index, key in enumerate(keys)], k)
+    wrong = list(ranked)
+    wrong[deep] = (ranked[deep][0] & ~2, ranked[deep][1])
+    draw = draw_apart(ranked, wrong, k, 0xFFFF, deep)
+    records.append(Record(
+        EXPLICIT, timing=BEFORE, apply=True,
+        writes={m.REG_TEMP: 0xFFFF, m.REG_SEED: seed_for_draw(draw)},
+        data=tie_token([0] * vocab, [row_of([key]) for key in keys], row_of([1]), 121),
+        faults=(ranked_changed(deep, key_mask=~2),)))
+    return records
+
+
 def reset_core(k):
     noise = Noise(0x7C0)
 
@@ -747,6 +856,9 @@ def reset_core(k):
         return rows, 133 if address % 8 == 0 else 0
 
     events = [Event(0, 0, address, high_word(address)) for address in range(64)]
+    # The first beat after the reset goes to word 41 and opens no group. Its
+    # scale byte of 133 must be ignored, so group 5 stays unopened.
+    events.append(Event(3, 0, 41, ([row_of([20 + noise.below(100)], noise) for _ in range(4)], 133)))
     events += [Event(4, 0, address, high_word(address)) for address in range(32)]
     records = [
         Record(EXPLICIT, reinit=True, seed=31, timing=BEFORE, apply=True,
@@ -762,7 +874,7 @@ def reset_core(k):
         Record(EXPLICIT, timing=BEFORE, writes={m.REG_TEMP: 0x1715}, apply=True,
                data=quiet_token(0x7C5, negative=True)),
     ]
-    return Case("reset_core", records, events, variants=("extra_kept",))
+    return Case("reset_core", records, events, variants=("extra_kept", "opened_at_release"))
 
 
 def reset_apb(k):
@@ -831,7 +943,19 @@ def construction_checks(case, sort_depth, results):
             threshold = sorted(keys[0], reverse=True)[sort_depth - 1]
             if max(keys[1]) >= threshold:
                 raise AssertionError("ascending: token 1 reaches token 0's K-th key")
+    # The head of each factor half is a register of its own, so each token
+    # that an extra-row beat to word 0 interrupts must show the rule alone.
+    variants = []
     for variant in case.variants:
+        if variant == "head_rewritten":
+            marked = [(variant, number) for number, result in enumerate(results)
+                      if result.emitted and head_rewrite(case.events, number, result.config)]
+            if not marked:
+                raise AssertionError(f"{case.name}: no token takes a beat to word 0 in its first half")
+            variants += marked
+        else:
+            variants.append(variant)
+    for variant in variants:
         wrong, _ = run_case(case, sort_depth, variant)
         if [(r.emitted, r.index) for r in wrong] == [(r.emitted, r.index) for r in results]:
             raise AssertionError(f"{case.name}: the wrong rule {variant} gives the same tokens")

@@ -472,6 +472,9 @@ module sablefish_tb;
   int  core_edges_high = 0;        // rising clk edges since rst_n rose
   int  core_reset_length = 8;
   int  core_reset_count = 0;       // falls of rst_n, power-up included
+  longint  core_fall_cycle = 0;
+  realtime core_fall_time = 0;
+  realtime core_rise_time = 0;
   bit  core_reopened = 1'b0;       // a core port has opened since the last rise
   bit [2:0] port_seen = '0;        // logit, hvec and write port seen open since the last rise
   int  restart_rec = 0;            // record the sources restart at after rst_n
@@ -507,6 +510,8 @@ module sablefish_tb;
   // Pins fall at a clk falling edge; presetn is released on its own clock.
   task automatic drop_core_pin(int length, int restart_at);
     rst_n = 1'b0;
+    core_fall_cycle = core_cycle;
+    core_fall_time = $realtime;
     core_edges_low = 0;
     core_reset_length = length;
     core_reopened = 1'b0;
@@ -763,6 +768,8 @@ module sablefish_tb;
   int     reset_next = 0;                 // next record to look at for a reset
   int     sweep_fire_kind = 0;            // armed by the sweep, fires at sweep_fire_cycle
   longint sweep_fire_cycle = 0;
+  int     sweep_fire_length = 8;
+  bit     sweep_hold_factor = 1'b0;       // keep the probe's factor beats back after the fire
 
   function automatic bit resets_pending();
     for (int t = reset_next; t < token_total; t++) if (rec(t, 14) != 0) return 1'b1;
@@ -777,10 +784,10 @@ module sablefish_tb;
       kind = sweep_fire_kind;
       sweep_fire_kind = 0;
       probe_mode = 1'b1;
-      probe_factor_ok = kind == 1;
+      probe_factor_ok = kind == 1 && !sweep_hold_factor;
       probe_refill();
-      if (kind[0]) drop_core_pin(8, 0);
-      if (kind[1]) drop_apb_pin(8);
+      if (kind[0]) drop_core_pin(sweep_fire_length, 0);
+      if (kind[1]) drop_apb_pin(sweep_fire_length);
       return;
     end
     while (reset_next < token_total && rec(reset_next, 14) == 0) reset_next++;
@@ -866,6 +873,7 @@ module sablefish_tb;
     // pins
     if (!rst_n && core_edges_low >= core_reset_length) begin
       rst_n = 1'b1;
+      core_rise_time = $realtime;
       core_edges_high = 0;
     end
     if (!run_over && tokens_open) reset_trigger();
@@ -1424,6 +1432,94 @@ module sablefish_tb;
     end
   endtask
 
+  // RESEND RACE
+  // The automatic transfer after rst_n starts in the access phase of a TOPK write that still
+  // completes with pslverr 0, and the copy holds TOPK from before that write. TOPK is written back
+  // to back with a new value each time, so the first refused write shows which value the copy
+  // holds. A second core reset falls at a swept distance after the first rises, and in some steps
+  // it holds the core while the request is up, so the copy is captured only after it. All keys tie
+  // and the draw is 0xFFFFFFFF, so the probe token is top_k - 1.
+  localparam int RACE_STEPS = 33;
+  localparam int RACE_FIRST = 4;          // clk cycles from the first rise to the second fall
+  localparam int RACE_LENGTH = 40;        // length of the second reset
+
+  task automatic resend_race();
+    logic [31:0] read_value;
+    logic        error;
+    bit          completed;
+    bit          refused;
+    int          resets;
+    int          writes;
+    int          current;
+    int          earlier;
+    int          copy;
+    int          held;
+    realtime     accepted_at;
+    realtime     start_at;
+    realtime     leaf_delay;
+    leaf_delay = 4 * period_ns * 1ns;
+    held = 0;
+    for (int i = 0; i < PROBE_ENTRIES; i++) probe_m[i] = 7'd0;
+    probe_temp = 16'h1000;
+    for (int step = 0; step < RACE_STEPS; step++) begin
+      current = 31;
+      probe_topk = 32'(current);
+      probe_config(completed);
+      apb_write(ADDR_SEED, seed_for(32'hFFFF_FFFF), 1'b0, completed);
+      resets = core_reset_count;
+      sweep_hold_factor = 1'b1;
+      sweep_fire_length = 8;
+      sweep_fire_cycle = core_cycle;
+      sweep_fire_kind = 1;
+      while (sweep_fire_kind != 0) @(negedge pclk);
+      sweep_fire_length = RACE_LENGTH;
+      sweep_fire_cycle = core_fall_cycle + 8 + RACE_FIRST + step;
+      sweep_fire_kind = 1;
+
+      // No time passes between these writes, so they follow each other back to back.
+      earlier = current;
+      copy = -1;
+      refused = 1'b0;
+      writes = 0;
+      accepted_at = 0;
+      start_at = 0;
+      while (!(core_reset_count == resets + 2 && rst_n && core_reopened)) begin
+        apb_transfer(1'b1, ADDR_TOPK, 32'(1 + writes % 30), read_value, error, completed);
+        if (!completed) fail($sformatf("race step %0d: TOPK write not completed", step));
+        if (!error) begin
+          earlier = current;
+          current = 1 + writes % 30;
+          accepted_at = bus_free_at - 1ns;
+          shadow_write(ADDR_TOPK, 32'(current));
+        end else if (!refused) begin
+          copy = earlier;
+          start_at = accepted_at;
+        end
+        refused = error;
+        writes++;
+        if (writes > 400) begin
+          fail($sformatf("race step %0d: core still closed after %0d TOPK writes", step, writes));
+          finish_run();
+        end
+      end
+      if (copy < 0) fail($sformatf("race step %0d: no TOPK write was refused, so no transfer was seen", step));
+      if (start_at >= core_fall_time + leaf_delay && start_at + 10ns < core_rise_time + leaf_delay) held++;
+
+      sweep_hold_factor = 1'b0;
+      apb_recover();
+      probe_topk = 32'(copy);
+      probe_weigh();
+      probe_expect = probe_sample(32'hFFFF_FFFF);
+      probe_expect_valid = 1'b1;
+      probe_factor_ok = 1'b1;
+      probe_wait(step);
+      probe_mode = 1'b0;
+    end
+    sweep_fire_length = 8;
+    $display("resend race: %0d steps, %0d with the transfer held across the second reset", RACE_STEPS, held);
+    if (held == 0) fail("resend race: no step held the transfer across the second core reset");
+  endtask
+
   task automatic reset_sweep(int kind);
     bit          completed;
     bit          new_seed;
@@ -1491,6 +1587,7 @@ module sablefish_tb;
     probe_wait(span);
     probe_mode = 1'b0;
     probe_beats = 16;
+    if (kind == 1) resend_race();
 
     apb_write(ADDR_VOCAB, 32'h0002_0000, 1'b0, completed);
     apb_write(ADDR_EXTRA, 32'h0, 1'b0, completed);
