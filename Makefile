@@ -15,7 +15,7 @@ PLACED_DEF := $(PLACE_DIR)/$(DESIGN_NAME).def
 PLACED_NETLIST := $(PLACE_DIR)/$(DESIGN_NAME).v
 
 .PHONY: synth floorplan place image trial-route equivalence early check-floorplan test-check-floorplan test-flow-checks \
-        cts route finish gds signoff
+        cts global-route route eco finish gds image-routed signoff own-checks
 
 # SYNTHESIS
 synth:
@@ -95,7 +95,209 @@ test-check-floorplan: place
 test-flow-checks:
 	tests/flow/test_flow_checks.sh
 
-# LATER STAGES
-cts route finish gds signoff:
-	@echo "$@: not built yet; the flow ends at placement" >&2
-	@exit 1
+# CLOCK TREE
+CTS_DIR := $(RUN_DIR)/cts
+CTS_DB := $(CTS_DIR)/$(DESIGN_NAME).odb
+CTS_SETTINGS := TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES FAST_LIB_FILES DONT_USE_CELLS MIN_ROUTING_LAYER \
+  MAX_ROUTING_LAYER MIN_CLOCK_LAYER CTS_WIRE_LAYER CTS_TRUNK_BUFFER CTS_TRUNK_STAGES CTS_ROOT_BUFFER CTS_MACRO_BUFFER CTS_MACRO_LEVELS CTS_ARGS \
+  SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_CELLS HOLD_BUFFER_PERCENT TAP_CELL_NAME
+
+cts: place
+	@mkdir -p $(CTS_DIR)
+	$(STAGE) --name cts --stamp $(CTS_DIR)/.stamp --log $(CTS_DIR)/cts.log \
+	  --inputs $(PLACE_DIR)/$(DESIGN_NAME).odb $(SDC_FILE) flow/cts.tcl flow/corners.tcl flow/report.tcl \
+	    flow/report_clocks.tcl flow/supply_check.tcl \
+	  --settings $(CTS_SETTINGS) \
+	  --outputs $(CTS_DB) $(CTS_DIR)/$(DESIGN_NAME).def \
+	  --fail-on 'WARNING STA-[0-9]+\] .* not found' \
+	  -- env PLACED_DB=$(PLACE_DIR)/$(DESIGN_NAME).odb RESULTS_DIR=$(CTS_DIR) REPORTS_DIR=$(CTS_DIR) \
+	       $(PNR_COMMAND) flow/cts.tcl
+	@cat $(CTS_DIR)/summary.txt
+
+# GLOBAL ROUTE
+GLOBAL_ROUTE_DIR := $(RUN_DIR)/global_route
+GLOBAL_ROUTE_DB := $(GLOBAL_ROUTE_DIR)/$(DESIGN_NAME).odb
+ROUTE_SETTINGS := TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES FAST_LIB_FILES DONT_USE_CELLS MIN_ROUTING_LAYER \
+  MAX_ROUTING_LAYER MIN_CLOCK_LAYER TAP_CELL_NAME FILL_CELLS RCX_RULES ROUTE_CHECK_TCL
+
+global-route: cts
+	@mkdir -p $(GLOBAL_ROUTE_DIR)
+	$(STAGE) --name global-route --stamp $(GLOBAL_ROUTE_DIR)/.stamp --log $(GLOBAL_ROUTE_DIR)/global_route.log \
+	  --inputs $(CTS_DB) $(SDC_FILE) flow/global_route.tcl flow/corners.tcl flow/report.tcl flow/report_clocks.tcl \
+	    flow/supply_check.tcl \
+	  --settings $(ROUTE_SETTINGS) ROUTING_LAYER_ADJUSTMENTS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_CELLS \
+	    HOLD_BUFFER_PERCENT \
+	  --outputs $(GLOBAL_ROUTE_DB) $(GLOBAL_ROUTE_DIR)/$(DESIGN_NAME).def \
+	  --fail-on 'WARNING STA-[0-9]+\] .* not found' \
+	  -- env CTS_DB=$(CTS_DB) RESULTS_DIR=$(GLOBAL_ROUTE_DIR) REPORTS_DIR=$(GLOBAL_ROUTE_DIR) \
+	       $(PNR_COMMAND) flow/global_route.tcl
+	@cat $(GLOBAL_ROUTE_DIR)/summary.txt
+
+# DETAILED ROUTE
+ROUTE_DIR := $(RUN_DIR)/route
+ROUTED_DB := $(ROUTE_DIR)/$(DESIGN_NAME).odb
+
+route: global-route
+	@mkdir -p $(ROUTE_DIR)
+	$(STAGE) --name route --stamp $(ROUTE_DIR)/.stamp --log $(ROUTE_DIR)/route.log \
+	  --inputs $(GLOBAL_ROUTE_DB) $(GLOBAL_ROUTE_DIR)/route.guide $(SDC_FILE) flow/route.tcl flow/corners.tcl \
+	    flow/report.tcl flow/supply_check.tcl $(ROUTE_CHECK_TCL) \
+	  --settings $(ROUTE_SETTINGS) \
+	  --outputs $(ROUTED_DB) $(ROUTE_DIR)/$(DESIGN_NAME).def \
+	  --fail-on 'WARNING STA-[0-9]+\] .* not found' \
+	  -- env GLOBAL_ROUTE_DB=$(GLOBAL_ROUTE_DB) ROUTE_GUIDES=$(GLOBAL_ROUTE_DIR)/route.guide \
+	       RESULTS_DIR=$(ROUTE_DIR) REPORTS_DIR=$(ROUTE_DIR) $(PNR_COMMAND) flow/route.tcl
+	@cat $(ROUTE_DIR)/summary.txt
+
+# ECO
+ECO_DIR := $(RUN_DIR)/eco
+ECO_DB := $(ECO_DIR)/$(DESIGN_NAME).odb
+
+eco: route
+	@mkdir -p $(ECO_DIR)
+	$(STAGE) --name eco --stamp $(ECO_DIR)/.stamp --log $(ECO_DIR)/eco.log \
+	  --inputs $(ROUTED_DB) $(SDC_FILE) flow/eco.tcl flow/corners.tcl flow/report.tcl flow/supply_check.tcl \
+	    $(ROUTE_CHECK_TCL) \
+	  --settings $(ROUTE_SETTINGS) ECO_ROUNDS ECO_HOLD_MARGIN ECO_HOLD_CELLS ECO_HOLD_PINS ECO_HOLD_BUFFER \
+	    HOLD_CELLS \
+	  --outputs $(ECO_DB) $(ECO_DIR)/$(DESIGN_NAME).def \
+	  --fail-on 'WARNING STA-[0-9]+\] .* not found' \
+	  -- env ROUTED_DB=$(ROUTED_DB) RESULTS_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_DIR) $(PNR_COMMAND) flow/eco.tcl
+	@cat $(ECO_DIR)/eco.txt
+
+# FINAL DATABASE, NETLIST, PARASITICS AND REPORTS
+FINAL_DIR := $(RUN_DIR)/final
+FINAL_DB := $(FINAL_DIR)/$(DESIGN_NAME).odb
+FINAL_DEF := $(FINAL_DIR)/$(DESIGN_NAME).def
+FINAL_GDS := $(FINAL_DIR)/$(DESIGN_NAME).gds
+FINAL_ENV := env FINAL_DB=$(FINAL_DB) FINAL_SPEF_STEM=$(FINAL_DIR)/$(DESIGN_NAME) REPORTS_DIR=$(FINAL_DIR)
+
+finish: gds
+	@cat $(FINAL_DIR)/timing_func.txt $(FINAL_DIR)/timing_shift.txt
+
+final-db: eco
+	@mkdir -p $(FINAL_DIR)
+	$(STAGE) --name final --stamp $(FINAL_DIR)/.stamp --log $(FINAL_DIR)/final.log \
+	  --inputs $(ECO_DB) $(SDC_FILE) constraints/func.sdc constraints/shift.sdc flow/finish.tcl flow/report_final.tcl \
+	    flow/corners.tcl \
+	  --settings $(ROUTE_SETTINGS) M8_RESISTANCE M9_RESISTANCE \
+	  --outputs $(FINAL_DB) $(FINAL_DEF) $(FINAL_DIR)/$(DESIGN_NAME).v $(FINAL_DIR)/timing_func.txt \
+	    $(FINAL_DIR)/timing_shift.txt \
+	  -- env ECO_DB=$(ECO_DB) RESULTS_DIR=$(FINAL_DIR) sh -c '$(PNR_COMMAND) flow/finish.tcl && \
+	    $(FINAL_ENV) MODE=func MODE_SDC=$(abspath constraints/func.sdc) $(PNR_COMMAND) flow/report_final.tcl && \
+	    $(FINAL_ENV) MODE=shift MODE_SDC=$(abspath constraints/shift.sdc) $(PNR_COMMAND) flow/report_final.tcl'
+
+# GDS
+# The stream merge is the platform's own script, run where it lies, with a layer map whose LEF paths
+# count from the DEF's folder. The SRAM has no layout and stays an empty cell.
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_CELL_FILES := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export GDS_ALLOW_EMPTY = $(MACRO_MASTER)
+
+gds: final-db
+	$(STAGE) --name gds --stamp $(FINAL_DIR)/.stamp-gds --log $(FINAL_DIR)/gds.log \
+	  --inputs $(FINAL_DEF) $(KLAYOUT_TECH) $(GDS_CELL_FILES) \
+	  --settings TECH_LEF SC_LEF ADDITIONAL_LEFS GDS_ALLOW_EMPTY \
+	  --outputs $(FINAL_GDS) \
+	  --fail-on 'ERROR' \
+	  -- sh -c '$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+	      --output $(FINAL_DIR)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	      --reference-dir $(FINAL_DIR) && \
+	    klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(FINAL_DEF) -rd in_files="$(GDS_CELL_FILES)" \
+	      -rd seal_file= -rd out_file=$(FINAL_GDS) -rd tech_file=$(FINAL_DIR)/klayout.lyt -rd layer_map= \
+	      -r $(FLOW_HOME)/util/def2stream.py'
+
+image-routed: gds
+	$(STAGE) --name image-routed --stamp $(FINAL_DIR)/.stamp-image --log $(FINAL_DIR)/image.log \
+	  --inputs $(FINAL_DEF) flow/image.tcl \
+	  --outputs $(FINAL_DIR)/$(DESIGN_NAME).png \
+	  -- env IMAGE_DEF=$(FINAL_DEF) IMAGE_FILE=$(FINAL_DIR)/$(DESIGN_NAME).png \
+	       openroad -no_init -no_splash -exit flow/image.tcl
+	convert $(FINAL_DIR)/$(DESIGN_NAME).png -resize 1200x -colors 48 PNG8:doc/$(DESIGN_NAME)_routed.png
+
+# SIGN-OFF
+# Every stage is brought up to date first. The project's own checks (make targets named in
+# OWN_CHECKS) run after the sign-off whatever its verdict, and the target fails if either fails.
+# The sign-off stays on a line of its own without $(MAKE), which make -n would run.
+OWN_CHECKS ?=
+SIGNOFF_STATUS := $(RUN_DIR)/signoff.status
+
+signoff: gds
+	@rm -f $(SIGNOFF_STATUS)
+	signoff run signoff/$(DESIGN_NAME).toml || echo $$? > $(SIGNOFF_STATUS)
+	$(if $(strip $(OWN_CHECKS)),$(MAKE) --no-print-directory $(OWN_CHECKS))
+	@if [ -e $(SIGNOFF_STATUS) ]; then echo "signoff failed with exit code $$(cat $(SIGNOFF_STATUS))" >&2; exit 1; fi
+
+own-checks:
+	$(if $(strip $(OWN_CHECKS)),$(MAKE) --no-print-directory $(OWN_CHECKS),@echo "no own checks are named in OWN_CHECKS")
+
+# PROJECT CHECKS
+# Each check takes the latest stage of the run that has a database: the scan shift its netlist, the
+# Vt mix and utilization its DEF, the clock and the stall and broadcast reports its database.
+OWN_DIR = $(CURDIR)/build/own/$(RUN)
+OWN_THREADS = 3
+OWN_STAGES = final eco route global_route cts place
+OWN_STAGE_DIR = $(patsubst %/,%,$(dir $(firstword $(foreach stage,$(OWN_STAGES),$(wildcard $(RUN_DIR)/$(stage)/$(DESIGN_NAME).odb)))))
+OWN_STAGE = $(notdir $(OWN_STAGE_DIR))
+OWN_REPORTS = $(OWN_DIR)/$(OWN_STAGE)
+FAST_LIB_FILES ?= $(subst _SS_,_FF_,$(LIB_FILES))
+
+SCAN_NETLIST = $(OWN_REPORTS)/$(DESIGN_NAME).v
+SCAN_CHAINS = $(PLACE_DIR)/scan_chains.tsv
+VT_DEF = $(OWN_STAGE_DIR)/$(DESIGN_NAME).def
+VT_LEFS = $(SC_LEF) $(ADDITIONAL_LEFS)
+SLVT_LIMIT_PCT = 32
+TIMING_DB = $(OWN_STAGE_DIR)/$(DESIGN_NAME).odb
+TREE_BUILT = $(if $(filter place,$(OWN_STAGE)),0,1)
+SPEF_SLOW = $(wildcard $(OWN_STAGE_DIR)/$(DESIGN_NAME)_slow.spef)
+SPEF_FAST = $(wildcard $(OWN_STAGE_DIR)/$(DESIGN_NAME)_fast.spef)
+FUNC_SDC = $(CURDIR)/constraints/func.sdc
+TIMING_ENV = env TIMING_DB=$(TIMING_DB) TREE_BUILT=$(TREE_BUILT) SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST) \
+  SDC_FILE=$(FUNC_SDC) FAST_LIB_FILES='$(FAST_LIB_FILES)'
+
+OWN_CHECKS = project-checks
+.PHONY: scan-shift vt-util clock-report stall-broadcast project-checks test-own-checks
+scan-shift vt-util clock-report stall-broadcast project-checks test-own-checks: NUM_CORES = $(OWN_THREADS)
+
+# The netlist is written from the stage's database unless SCAN_NETLIST is given.
+scan-shift:
+	@mkdir -p $(OWN_REPORTS) && rm -f $(OWN_REPORTS)/scan/scan_shift.log
+	$(if $(filter command line,$(origin SCAN_NETLIST)),,env TIMING_DB=$(TIMING_DB) NETLIST=$(SCAN_NETLIST) \
+	  $(PNR_COMMAND) scripts/write_netlist.tcl > $(OWN_REPORTS)/netlist.log 2>&1 || { tail -3 $(OWN_REPORTS)/netlist.log; exit 1; })
+	python3 scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work $(OWN_REPORTS)/scan \
+	  --simulator '$(SCAN_SIM_COMMAND)'
+
+vt-util:
+	@mkdir -p $(OWN_REPORTS)
+	@python3 scripts/check_vt_util.py --def $(VT_DEF) --lef $(VT_LEFS) --core-margin $(CORE_MARGIN) \
+	  --slvt-limit $(SLVT_LIMIT_PCT) > $(OWN_REPORTS)/vt_util.txt; \
+	status=$$?; cat $(OWN_REPORTS)/vt_util.txt; exit $$status
+
+clock-report:
+	@mkdir -p $(OWN_REPORTS) && rm -f $(OWN_REPORTS)/clock_report.txt
+	$(TIMING_ENV) CLOCK_REPORT=$(OWN_REPORTS)/clock_report.txt $(PNR_COMMAND) scripts/clock_report.tcl \
+	  > $(OWN_REPORTS)/clock_report.log 2>&1 || { tail -3 $(OWN_REPORTS)/clock_report.log; exit 1; }
+	@cat $(OWN_REPORTS)/clock_report.txt
+
+stall-broadcast:
+	@mkdir -p $(OWN_REPORTS) && rm -f $(OWN_REPORTS)/stall_broadcast_*.rpt
+	$(TIMING_ENV) STALL_REPORT_DIR=$(OWN_REPORTS) $(PNR_COMMAND) scripts/stall_broadcast_report.tcl \
+	  > $(OWN_REPORTS)/stall_broadcast.log 2>&1; status=$$?; \
+	sed -n '/^stall and broadcast/,$$p' $(OWN_REPORTS)/stall_broadcast.log; \
+	if [ $$status -eq 0 ]; then grep -h 'endpoints, worst' $(OWN_REPORTS)/stall_broadcast_*.rpt; \
+	else tail -1 $(OWN_REPORTS)/stall_broadcast.log; fi; exit $$status
+
+# The stage is chosen once, so that a stage that the flow finishes meanwhile does not split the checks.
+project-checks:
+	@failed=; for check in scan-shift vt-util clock-report stall-broadcast; do \
+	  $(MAKE) --no-print-directory $$check OWN_STAGE_DIR=$(OWN_STAGE_DIR) || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "project checks failed:$$failed" >&2; exit 1; fi; \
+	echo "project checks passed on $(OWN_STAGE_DIR)"
+
+test-own-checks:
+	env PNR_COMMAND='$(PNR_COMMAND)' tests/own/test_own_checks.sh $(RUN) $(OWN_DIR)/tests
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	scripts/ci.sh

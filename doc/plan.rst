@@ -407,10 +407,10 @@ it, which get no taps and are blocked. The core area follows from the
 synthesized cell area A and the macro area of 8,427 um2 at the starting
 utilization of 53%: (A + 8,427) / 0.53. With a height of about 88 um the
 width is that area divided by the height, and the die keeps an aspect between
-4:1 and 5:1. At an aspect of 4 the core is about 352 x 88 um and needs about
-7,990 um2 of cells; ``SORT_DEPTH`` is chosen with the first synthesis to bring
-the placed cell count nearest 53,000 within this outline. The frozen outline
-and its figures are in the README.
+4:1 and 5:1. At an aspect of 4 the core is about 361 x 88.6 um and needs
+about 8,500 um2 of cells. ``SORT_DEPTH`` is 96, the smallest depth of the
+accepted range that gives this outline with some margin (see Outline figures).
+The outline is 372.06 x 90.72 um.
 
 * The lanes, read skids and the write path's second stage sit beside the
   macro groups; the FIFOs, the stall source, the arbiter and the sorter take
@@ -487,10 +487,15 @@ At ``SORT_DEPTH`` = 64 the cells are too few for a 4:1 die. A die of 4:1 is
 A = 0.53 x 31,946 - 8,427 = 8,504 um2. Each sorter entry adds about 48 um2,
 so 4:1 is reached from a depth of about 88. The depth that places nearest
 53,000 cells is 80, whose die is 3.91:1; at 96 the die is 4.10:1 with about
-58,400 placed cells.
+58,400 placed cells. The outline target binds and the cell count of 53,000 is
+an estimate, so we use 96 and accept about 10% more placed cells.
 
-``make image`` draws the placed layout of the last run into
-``doc/sablefish_placed.png`` (here ``SORT_DEPTH`` = 64).
+Vt mix
+~~~~~~
+
+Synthesis maps to LVT first, so flops, clock gates and clock buffers are LVT,
+and uses SLVT where a path needs it. SLVT cells must be at most 32% of the
+standard cells; ``make vt-util`` measures the share on the last stage.
 
 Timing report of the stall and the key broadcast
 ------------------------------------------------

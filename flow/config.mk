@@ -15,6 +15,8 @@ STDCELL_GROUPS = AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_
 export LIB_FILES = $(foreach vt,LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(STDCELL_GROUPS)))) \
                    $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
                    $(LIB_DIR)/fakeram_256x128.lib
+# FF at 0.77 V and 0 C for hold, with the same cells. The SRAM's single view goes into both corners.
+export FAST_LIB_FILES = $(subst _SS_,_FF_,$(LIB_FILES))
 export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -53,3 +55,43 @@ export PLACE_DENSITY = 0.62
 export SCAN_CHAINS_CLK = 15
 export SCAN_EN_FANOUT = 24
 export SCAN_EN_BUFFER = BUFx4_ASAP7_75t_L
+
+# CLOCK TREE
+export MIN_CLOCK_LAYER = M5
+export CTS_WIRE_LAYER = M5
+export CTS_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
+export CTS_TRUNK_STAGES = 3
+export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
+# Each SRAM clock is fed CTS_MACRO_LEVELS buffers above the nearest leaf of the register tree.
+export CTS_MACRO_BUFFER = BUFx6f_ASAP7_75t_L
+export CTS_MACRO_LEVELS = 1
+
+# TIMING REPAIR
+# Margins in ps for the repairs after the tree and after global route.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 0
+# The delay cells are barred with the other small cells and freed for hold repair alone.
+export HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+export HOLD_BUFFER_PERCENT = 40
+
+# ROUTING
+# Pairs of layer and share of capacity held back from global routing. The band's wiring runs mostly
+# east-west, and with 0.25 everywhere a few gcells in its centre overflowed on M6, the horizontal
+# layer that also carries the M6 straps. M4 and M6 therefore keep more of their tracks.
+export ROUTING_LAYER_ADJUSTMENTS = M1 0.25 M2 0.25 M3 0.25 M4 0.10 M5 0.25 M6 0.05 M7 0.25
+export FILL_CELLS = $(foreach vt,L SL R,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# ECO
+# Delay cells for hold on the routed wires, each with its least delay at FF in ps, and the slack
+# that they aim at. ECO_HOLD_PINS names pins, as INSTANCE/PIN, that get a buffer of their own.
+export ECO_ROUNDS = 3
+export ECO_HOLD_MARGIN = 3
+export ECO_HOLD_CELLS = HB1xp67_ASAP7_75t_L 10 HB2xp67_ASAP7_75t_L 16 HB3xp67_ASAP7_75t_L 22 HB4xp67_ASAP7_75t_L 30
+export ECO_HOLD_PINS =
+export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_L
+
+# FINISH
+# Resistance of the grid's layers in kohm/um, from the extraction rules.
+export M8_RESISTANCE = 8.4e-3
+export M9_RESISTANCE = 8.9e-3

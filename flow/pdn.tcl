@@ -18,8 +18,10 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# The default via arrays break the spacing rules of V6 and V8, so the cuts are spread.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# The default via arrays break the spacing rules of V6 and V8, so the cuts are spread. Under the
+# 1.6 um M8 straps a full stack leaves M6 pads 1.54 um tall, over M6's 0.64 um width limit, so the
+# stack keeps to six rows of cuts (pads of 0.44 um).
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
