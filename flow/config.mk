@@ -1,6 +1,6 @@
 # DESIGN
 export DESIGN_NAME = sablefish
-export SORT_DEPTH ?= 64
+export SORT_DEPTH ?= 96
 export PLATFORM = asap7
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 export VERILOG_FILES ?= $(abspath $(sort $(wildcard rtl/*.sv)))
@@ -47,7 +47,8 @@ export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
 export TAPCELL_DISTANCE = 25
 export IO_PLACER_H = M6
 export IO_PLACER_V = M5
-export MIN_ROUTING_LAYER = M1
+# M1 carries pin access only. A signal jog on M1 next to a pin broke V0.M1.AUX.3 in the deck.
+export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT

@@ -247,8 +247,10 @@ def check_pins(report, design, core):
 
 def check_layers(report, design, settings):
     low, high = settings.get('MIN_ROUTING_LAYER'), settings.get('MAX_ROUTING_LAYER')
-    report.check('routing layers', (low, high) == ROUTING_LAYERS,
-                 f'flow settings {low} to {high}, target {ROUTING_LAYERS[0]} to {ROUTING_LAYERS[1]}')
+    inside = (low is not None and high is not None
+              and int(ROUTING_LAYERS[0][1:]) <= int(low[1:]) <= int(high[1:]) == int(ROUTING_LAYERS[1][1:]))
+    report.check('routing layers', inside,
+                 f'flow settings {low} to {high}, target within {ROUTING_LAYERS[0]} to {ROUTING_LAYERS[1]}, top {ROUTING_LAYERS[1]}')
     top = int(ROUTING_LAYERS[1][1:])
     signal = [n for n, (layers, *_) in design['pins'].items()
               if n not in ('VDD', 'VSS') and any(int(l[1:]) > top for l in layers if l.startswith('M'))]
