@@ -51,7 +51,7 @@ set trunk {}
 for {set stage 0} {$stage < $stages} {incr stage} {
   set name clk_trunk_$stage
   set buffer [odb::dbInst_create $block $trunk_master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $previous
   [$buffer findITerm Y] connect $net
@@ -128,7 +128,7 @@ foreach pin $macro_clocks {
   }
   set name sram_clock_$index
   set buffer [odb::dbInst_create $block $macro_buffer $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output

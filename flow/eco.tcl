@@ -55,7 +55,7 @@ proc hold_cells {round} {
       continue
     }
     insert_buffer -buffer_cell $chosen -load_pins [get_pins [escaped $name]] \
-      -buffer_name eco_hold_${round}_$index -net_name eco_hold_${round}_$index
+      -buffer_name eco_hold_${round}_$index -net_name eco_hold_${round}_${index}_net
     incr index
     incr added
   }
@@ -98,7 +98,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
   foreach pin $::env(ECO_HOLD_PINS) {
     insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins [get_pins [escaped $pin]] \
-      -buffer_name eco_pin_$round -net_name eco_pin_$round
+      -buffer_name eco_pin_$round -net_name eco_pin_${round}_net
   }
   set ::env(ECO_HOLD_PINS) {}
   detailed_placement

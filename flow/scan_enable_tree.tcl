@@ -36,7 +36,7 @@ while {[llength $loads] > $fanout} {
   foreach group [groups_by_location $loads $fanout] {
     set name "scan_en_tree_${level}_$index"
     set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm Y] connect $net
     set x 0
     set y 0
