@@ -10,6 +10,8 @@ UTILIZATION_PCT = 53.0
 UTILIZATION_TOLERANCE_PCT = 0.5
 ASPECT = (4.0, 5.0)
 ROUTING_LAYERS = ('M1', 'M7')
+# Repair may put clock inverters (CKINV) and delay cells (HB) on a chain as well as plain buffers.
+BUFFER = re.compile(r'(CK)?(BUF|INV)|HB[0-9]')
 SUPPLY_PIN_LAYERS = {'M8', 'M9'}
 LEGAL_ORIENTATIONS = {'N', 'S', 'FN', 'FS'}  # R0, R180, MY, MX
 MACRO_MASTER = 'fakeram_256x128'
@@ -305,8 +307,8 @@ def check_chains(report, design, masters):
                 master = design['components'][component][0]
                 if pin == 'SI':
                     found.append((component, inverted))
-                elif pin == 'A' and re.match(r'(BUF|INV)', master):
-                    pending.append((pin_net.get((component, 'Y')), inverted ^ master.startswith('INV')))
+                elif pin == 'A' and BUFFER.match(master):
+                    pending.append((pin_net.get((component, 'Y')), inverted ^ ('INV' in master)))
         return found
 
     flops = {n for n, (m, *_) in design['components'].items() if re.match(r'(DFF|SDF)', m)}

@@ -47,3 +47,13 @@ name = ["scan_in", "scan_out"]
 modes = ["func"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
+
+[[allow]]
+what = "constant_output"
+names = ["tok_data[18]", "tok_data[19]", "tok_data[20]", "tok_data[21]", "tok_data[22]", "tok_data[23]", "tok_data[24]", "tok_data[25]", "tok_data[26]", "tok_data[27]", "tok_data[28]", "tok_data[29]", "tok_data[30]", "tok_data[31]"]
+reason = "the token index has 18 bits and the interface drives the upper bits of tok_data as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "registers are word-aligned and the interface ignores the byte offset of paddr"
