@@ -57,3 +57,33 @@ reason = "the token index has 18 bits and the interface drives the upper bits of
 what = "unread_input"
 names = ["paddr[0]", "paddr[1]"]
 reason = "registers are word-aligned and the interface ignores the byte offset of paddr"
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.cfg_req", "u_apb.status_ack", "u_config.cfg_ack", "u_config.cfg_wanted", "u_config.status_req"]
+reason = "four-phase request and acknowledge of the configuration and status handshakes, and the core's configuration-wanted level, each through an sf_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "asynchronous reset pins, each synchronized by two flops of its own clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.cfg_vocab_beats", "u_apb.cfg_extra_words", "u_apb.cfg_temp", "u_apb.cfg_top_k", "u_apb.cfg_seed", "u_apb.cfg_seed_load"]
+to = ["u_config.staged_vocab_beats", "u_config.staged_extra_words", "u_config.staged_temp", "u_config.staged_top_k", "u_config.staged_seed", "u_config.staged_seed_load"]
+reason = "configuration holding registers, stable while the request is high; the core loads them on the synchronized request edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.status_core_ready", "u_config.status_tokens"]
+to = ["u_apb.core_ready", "u_apb.token_count"]
+reason = "status holding registers, stable while the status request is high; the register file loads them on the synchronized request edge"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement; the RTL ties scan_out low"

@@ -1,0 +1,93 @@
+Runs
+====
+
+Each row is one build or sign-off run that decided something. Timing is at SS
+for setup and FF for hold, in the functional mode, from the flow's own reports
+unless the row says sign-off. The records beside this file give the paths,
+the diagnosis and what followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 10 10 10 10 9 9 16
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Record
+   * - synth 64
+     - synthesis
+     - -86.0 (ideal)
+     - -12,700
+     - \-
+     - \-
+     - \-
+     - 46,010
+     - R01
+   * - sd64
+     - placement
+     - +38.8
+     - 0
+     - \-
+     - \-
+     - \-
+     - 48,003
+     - R02
+   * - sd80
+     - placement
+     - +47.8
+     - 0
+     - \-
+     - \-
+     - \-
+     - 53,298
+     - R02
+   * - sd96
+     - placement
+     - +12.5
+     - 0
+     - \-
+     - \-
+     - \-
+     - 58,441
+     - R02
+   * - trial 64
+     - detailed route
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0
+     - 48,003
+     - R03
+   * - p2a
+     - GDS
+     - +66.9
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 72,749
+     - R04
+   * - current, first grid
+     - GDS
+     - +52.4
+     - 0
+     - +3.5
+     - 0
+     - 0 (deck: 136)
+     - 72,923
+     - R04
+   * - current, 9005232
+     - GDS
+     - +43.0
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 71,511
+     - R04, R05
