@@ -31,5 +31,8 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(MACRO_MAST
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+# Without a stack of its own each group's current ran some 50 um along the M6 straps to the band's
+# stacks, and the west macros saw 82 mV of static drop. The stacks keep the core grid's six-row limit.
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 
 pdngen
