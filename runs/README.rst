@@ -82,12 +82,4 @@ the diagnosis and what followed.
      - 0 (deck: 136)
      - 72,923
      - R04
-   * - current, 9005232
-     - GDS
-     - +43.0
-     - 0
-     - +2.1
-     - 0
-     - 0
-     - 71,511
-     - R04, R05
+
