@@ -34,7 +34,9 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN*
                         DFF*_ASAP7_75t_SL *_ASAP7_75t_R
 
 # FLOORPLAN
-export CORE_UTILIZATION = 53
+# Frozen with the RTL, from 53% starting utilization at SORT_DEPTH 96 (doc/plan.rst, Outline figures).
+export DIE_AREA = 0 0 372.06 90.72
+export CORE_AREA = 1.08 1.08 370.98 89.64
 export MACRO_MASTER = fakeram_256x128
 export MACROS_WEST = *extra_sram0* *factor_sram2* *factor_sram0*
 export MACROS_EAST = *factor_sram1* *factor_sram3* *extra_sram1*

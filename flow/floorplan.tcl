@@ -11,8 +11,8 @@ set row_height [expr {[$site getHeight] / double($dbu)}]
 set site_width [expr {[$site getWidth] / double($dbu)}]
 
 # OUTLINE
-# Core area = (cell area + macro area) / utilization. The height is the macro's plus a margin of
-# rows above and below it, and the width follows.
+# The outline was frozen with the RTL (DIE_AREA and CORE_AREA). The derivation from the cell area
+# and the starting utilization is kept in the plan, and utilization is now a measured figure.
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -29,25 +29,22 @@ foreach inst [$block getInsts] {
 set macro_master [[ord::get_db] findMaster $::env(MACRO_MASTER)]
 set macro_width [expr {[$macro_master getWidth] / double($dbu)}]
 set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
-
 set margin $::env(MACRO_MARGIN)
-set core_rows [expr {int(ceil(($macro_height + 2 * $margin) / $row_height))}]
-set core_height [expr {$core_rows * $row_height}]
-set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set core_sites [expr {int(ceil($core_area / $core_height / $site_width))}]
-set core_width [expr {$core_sites * $site_width}]
-set offset $::env(CORE_MARGIN)
-set die_width [expr {$core_width + 2 * $offset}]
-set die_height [expr {$core_height + 2 * $offset}]
 
-initialize_floorplan -site $::env(PLACE_SITE) \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $offset $offset [expr {$offset + $core_width}] [expr {$offset + $core_height}]]
+lassign $::env(DIE_AREA) die_llx die_lly die_urx die_ury
+lassign $::env(CORE_AREA) core_llx core_lly core_urx core_ury
+set core_width [expr {$core_urx - $core_llx}]
+set core_height [expr {$core_ury - $core_lly}]
+if {$core_height < $macro_height + 2 * $margin - 1e-6} {
+  error "core height $core_height um leaves no margin of $margin um around the $macro_height um macros"
+}
+initialize_floorplan -site $::env(PLACE_SITE) -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA)
 source $::env(MAKE_TRACKS)
 
-puts [format "OUTLINE cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (%.1f um2), die %.2f x %.2f um, aspect %.2f" \
+puts [format "OUTLINE cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (%.1f um2), die %.2f x %.2f um, aspect %.2f, utilization %.1f%%" \
   $cell_area $macro_area $core_width $core_height [expr {$core_width * $core_height}] \
-  $die_width $die_height [expr {$die_width / $die_height}]]
+  [expr {$die_urx - $die_llx}] [expr {$die_ury - $die_lly}] [expr {($die_urx - $die_llx) / ($die_ury - $die_lly)}] \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # MACROS
 # Each group spans the core height at its end of the band, with a routing channel between macros.

@@ -80,3 +80,10 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_cycles_per_token"
 max = 33500
+
+# OUTLINE, FIXED AT RTL FREEZE
+# 372.06 x 90.72 um die (aspect 4.10), from 53% starting utilization at SORT_DEPTH 96.
+[[goal]]
+figure = "die_area_um2"
+min = 33752
+max = 33754
