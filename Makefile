@@ -105,13 +105,13 @@ CTS_SETTINGS := TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES FAST_LIB_FILES DONT_US
 cts: place
 	@mkdir -p $(CTS_DIR)
 	$(STAGE) --name cts --stamp $(CTS_DIR)/.stamp --log $(CTS_DIR)/cts.log \
-	  --inputs $(PLACE_DIR)/$(DESIGN_NAME).odb $(SDC_FILE) flow/cts.tcl flow/corners.tcl flow/report.tcl \
-	    flow/report_clocks.tcl flow/supply_check.tcl \
+	  --inputs $(PLACE_DIR)/$(DESIGN_NAME).odb $(PLACE_DIR)/scan_chains.tsv $(PLACE_DIR)/scan_order.txt $(SDC_FILE) flow/cts.tcl flow/corners.tcl \
+	    flow/scan_restitch.tcl flow/report.tcl flow/report_clocks.tcl flow/supply_check.tcl \
 	  --settings $(CTS_SETTINGS) \
 	  --outputs $(CTS_DB) $(CTS_DIR)/$(DESIGN_NAME).def \
 	  --fail-on 'WARNING STA-[0-9]+\] .* not found' \
-	  -- env PLACED_DB=$(PLACE_DIR)/$(DESIGN_NAME).odb RESULTS_DIR=$(CTS_DIR) REPORTS_DIR=$(CTS_DIR) \
-	       $(PNR_COMMAND) flow/cts.tcl
+	  -- env PLACED_DB=$(PLACE_DIR)/$(DESIGN_NAME).odb PLACED_CHAINS=$(PLACE_DIR)/scan_chains.tsv \
+	       PLACED_ORDER=$(PLACE_DIR)/scan_order.txt RESULTS_DIR=$(CTS_DIR) REPORTS_DIR=$(CTS_DIR) $(PNR_COMMAND) flow/cts.tcl
 	@cat $(CTS_DIR)/summary.txt
 
 # GLOBAL ROUTE
@@ -219,12 +219,17 @@ image-routed: gds
 # Every stage is brought up to date first. The project's own checks (make targets named in
 # OWN_CHECKS) run after the sign-off whatever its verdict, and the target fails if either fails.
 # The sign-off stays on a line of its own without $(MAKE), which make -n would run.
+# RELEASE=1 adds the release bars, under which any open row in signoff/pending or tb/pending fails,
+# and RECORD=1 writes the main figures to runs/signoff.csv.
 OWN_CHECKS ?=
 SIGNOFF_STATUS := $(RUN_DIR)/signoff.status
+RELEASE ?=
+RECORD ?=
+SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
 
 signoff: gds
 	@rm -f $(SIGNOFF_STATUS)
-	signoff run signoff/$(DESIGN_NAME).toml || echo $$? > $(SIGNOFF_STATUS)
+	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS) || echo $$? > $(SIGNOFF_STATUS)
 	$(if $(strip $(OWN_CHECKS)),$(MAKE) --no-print-directory $(OWN_CHECKS))
 	@if [ -e $(SIGNOFF_STATUS) ]; then echo "signoff failed with exit code $$(cat $(SIGNOFF_STATUS))" >&2; exit 1; fi
 
@@ -243,7 +248,7 @@ OWN_REPORTS = $(OWN_DIR)/$(OWN_STAGE)
 FAST_LIB_FILES ?= $(subst _SS_,_FF_,$(LIB_FILES))
 
 SCAN_NETLIST = $(OWN_REPORTS)/$(DESIGN_NAME).v
-SCAN_CHAINS = $(PLACE_DIR)/scan_chains.tsv
+SCAN_CHAINS = $(firstword $(wildcard $(CTS_DIR)/scan_chains.tsv) $(PLACE_DIR)/scan_chains.tsv)
 VT_DEF = $(OWN_STAGE_DIR)/$(DESIGN_NAME).def
 VT_LEFS = $(SC_LEF) $(ADDITIONAL_LEFS)
 SLVT_LIMIT_PCT = 32
@@ -286,6 +291,15 @@ stall-broadcast:
 	sed -n '/^stall and broadcast/,$$p' $(OWN_REPORTS)/stall_broadcast.log; \
 	if [ $$status -eq 0 ]; then grep -h 'endpoints, worst' $(OWN_REPORTS)/stall_broadcast_*.rpt; \
 	else tail -1 $(OWN_REPORTS)/stall_broadcast.log; fi; exit $$status
+
+# Hold cells of the stage by the path that they serve, with the worst hold slack of each class.
+.PHONY: hold-cells
+hold-cells: NUM_CORES = $(OWN_THREADS)
+hold-cells:
+	@mkdir -p $(OWN_REPORTS) && rm -f $(OWN_REPORTS)/hold_cells.txt
+	$(TIMING_ENV) HOLD_REPORT=$(OWN_REPORTS)/hold_cells.txt $(PNR_COMMAND) scripts/hold_cells.tcl \
+	  > $(OWN_REPORTS)/hold_cells.log 2>&1 || { tail -3 $(OWN_REPORTS)/hold_cells.log; exit 1; }
+	@cat $(OWN_REPORTS)/hold_cells.txt
 
 # The stage is chosen once, so that a stage that the flow finishes meanwhile does not split the checks.
 project-checks:

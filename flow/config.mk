@@ -67,15 +67,19 @@ export CTS_TRUNK_STAGES = 3
 export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
 # Each SRAM clock is fed CTS_MACRO_LEVELS buffers above the nearest leaf of the register tree.
 export CTS_MACRO_BUFFER = BUFx6f_ASAP7_75t_L
-export CTS_MACRO_LEVELS = 1
+export CTS_MACRO_LEVELS = 2
 
 # TIMING REPAIR
-# Margins in ps for the repairs after the tree and after global route.
+# Margins in ps for the repairs after the tree and after global route. The block is timed flat in
+# the chip, where hold inside a block has read 4 to 6 ps worse than alone, so hold keeps 7 ps here
+# and the ECO mends every endpoint under 6 ps on the extracted wires.
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 7
 # The delay cells are barred with the other small cells and freed for hold repair alone.
 export HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
-export HOLD_BUFFER_PERCENT = 40
+# One repair has added at most about 5% of the cells since the chains follow the tree. A larger
+# need is a fault of the tree or the chains, so the repair stops there and the stage fails.
+export HOLD_BUFFER_PERCENT = 8
 
 # ROUTING
 # Pairs of layer and share of capacity held back from global routing. The band's wiring runs mostly
@@ -89,7 +93,7 @@ export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 # Delay cells for hold on the routed wires, each with its least delay at FF in ps, and the slack
 # that they aim at. ECO_HOLD_PINS names pins, as INSTANCE/PIN, that get a buffer of their own.
 export ECO_ROUNDS = 3
-export ECO_HOLD_MARGIN = 3
+export ECO_HOLD_MARGIN = 6
 export ECO_HOLD_CELLS = HB1xp67_ASAP7_75t_L 10 HB2xp67_ASAP7_75t_L 16 HB3xp67_ASAP7_75t_L 22 HB4xp67_ASAP7_75t_L 30
 export ECO_HOLD_PINS =
 export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_L

@@ -76,8 +76,10 @@ clock_tree_synthesis {*}$::env(CTS_ARGS) -root_buf $::env(CTS_ROOT_BUFFER)
 
 # SRAM CLOCKS
 # Each macro gets a buffer of its own at the nearest ungated leaf of the register tree, fed from
-# the net CTS_MACRO_LEVELS buffers above that leaf. The macro is then clocked about a buffer delay
-# ahead of its port registers, which eases hold into it, and the tree's own branches keep their load.
+# the net CTS_MACRO_LEVELS buffers above that leaf, and the tree's own branches keep their load.
+# One level above left three macros level with or after their port registers at FF, because the
+# buffer drives a long wire to the pin, and their 50 ps hold then took about 850 delay cells. Two
+# levels clock every macro ahead of its registers.
 proc gated {net} {
   while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
@@ -143,6 +145,9 @@ close $sram_report
 global_connect
 detailed_placement
 
+# SCAN CHAINS
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # TIMING AFTER THE TREE
 # The SDC is read again, on estimated wires, so that the port budgets follow the tree. Every port
 # gets a buffer of its own. Repair runs with scan_en free,
@@ -159,6 +164,9 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 set_dont_use $::env(HOLD_CELLS)
+if {[sta::worst_slack -min] < 0} {
+  error "hold repair ends at [format %.1f [sta::worst_slack -min]] ps within HOLD_BUFFER_PERCENT = $::env(HOLD_BUFFER_PERCENT)"
+}
 set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement

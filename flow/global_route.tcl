@@ -32,6 +32,9 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 set_dont_use $::env(HOLD_CELLS)
+if {[sta::worst_slack -min] < 0} {
+  error "hold repair ends at [format %.1f [sta::worst_slack -min]] ps within HOLD_BUFFER_PERCENT = $::env(HOLD_BUFFER_PERCENT)"
+}
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
