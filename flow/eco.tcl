@@ -11,8 +11,14 @@ set block [ord::get_db_block]
 
 # The SDC is read again once the wires are extracted, as the sign-off reads it, so that the port
 # budgets count from the routed tree. Both modes count: the shift paths are read with scan_en free.
+# The extraction is written out and read back for each corner: annotated in the session alone, the
+# fast corner's clock read about 75 ps short at FF, and hold was mended against that.
 proc extract_and_time {} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(REPORTS_DIR)/extracted.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(REPORTS_DIR)/extracted.spef
+  }
   read_sdc $::env(SDC_FILE)
   unset_case_analysis [get_ports scan_en]
 }
@@ -37,7 +43,8 @@ proc escaped {name} {
 # the slow corner can pay about three times that delay.
 proc hold_cells {round} {
   set added 0
-  set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+  set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_HOLD_MARGIN)]
   set index 0
   foreach end $ends {
     set pin [get_property $end endpoint]
@@ -69,7 +76,7 @@ puts $log "before: [status]"
 
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set setup_miss [expr {[sta::worst_slack -max] < 0}]
-  set hold_miss [expr {[sta::worst_slack -min] < 0}]
+  set hold_miss [expr {[sta::worst_slack -min] < $::env(ECO_HOLD_MARGIN)}]
   set limits [limit_violations]
   if {!$setup_miss && !$hold_miss && $limits == 0 && [llength $::env(ECO_HOLD_PINS)] == 0} {
     puts $log "round $round: nothing to mend"
