@@ -303,7 +303,7 @@ hold-cells:
 
 # The stage is chosen once, so that a stage that the flow finishes meanwhile does not split the checks.
 project-checks:
-	@failed=; for check in scan-shift vt-util clock-report stall-broadcast; do \
+	@failed=; for check in scan-shift vt-util clock-report stall-broadcast hold-cells; do \
 	  $(MAKE) --no-print-directory $$check OWN_STAGE_DIR=$(OWN_STAGE_DIR) || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "project checks failed:$$failed" >&2; exit 1; fi; \
 	echo "project checks passed on $(OWN_STAGE_DIR)"

@@ -16,8 +16,6 @@ foreach name {TIMING_DB SDC_FILE} {
   }
 }
 read_db $::env(TIMING_DB)
-set ::clock_tree_built $::env(TREE_BUILT)
-read_sdc $::env(SDC_FILE)
 
 # PARASITICS
 # Extracted SPEF per corner where the stage has it, otherwise estimates from the placement.
@@ -37,4 +35,8 @@ if {$spef_slow ne "" || $spef_fast ne ""} {
   estimate_parasitics -placement
   set parasitics "estimated from the placement"
 }
+# The SDC comes after the parasitics, so that the port budgets take their reference register on the
+# annotated wires.
+set ::clock_tree_built $::env(TREE_BUILT)
+read_sdc $::env(SDC_FILE)
 set clocks_state [expr {$::env(TREE_BUILT) ? "propagated through the built tree" : "no tree built yet"}]

@@ -28,7 +28,9 @@ check() {
 for file in sablefish.odb sablefish.def sablefish.v scan_chains.tsv scan_order.txt; do
   [ -f "$place/$file" ] || { echo "missing $place/$file"; exit 1; }
 done
-placed="TIMING_DB=$(realpath $place/sablefish.odb) TREE_BUILT=0"
+# The placed database is timed on estimated wires. A later stage's SPEF, which the make targets take by
+# default, names nets that the placement does not have.
+placed="TIMING_DB=$(realpath $place/sablefish.odb) TREE_BUILT=0 SPEF_SLOW= SPEF_FAST="
 
 # SCAN SHIFT
 check pass scan_placed scan-shift SCAN_NETLIST="$place/sablefish.v" OWN_REPORTS="$work/scan_placed"
@@ -54,6 +56,14 @@ check fail vt_missing_lef vt-util VT_DEF="$place/sablefish.def" VT_LEFS="$work/m
 # CLOCK REPORT
 check pass clock_placed clock-report $placed OWN_REPORTS="$work/clock_placed"
 check fail clock_missing_db clock-report TIMING_DB="$work/missing.odb" TREE_BUILT=0 OWN_REPORTS="$work/clock_missing_db"
+# A shift clock of 100 ps is shorter than any scan_en tree can settle in.
+sed 's/^create_clock -name clk -period 10000 /create_clock -name clk -period 100 /' constraints/shift.sdc > "$work/short_shift.sdc"
+grep -q '^create_clock -name clk -period 100 ' "$work/short_shift.sdc" || { echo "cannot write $work/short_shift.sdc"; exit 1; }
+check fail clock_short_shift clock-report $placed SHIFT_SDC="$work/short_shift.sdc" OWN_REPORTS="$work/clock_short_shift"
+if ! grep -q 'not below the shift period of 100.0 ps' "$work/clock_short_shift.log"; then
+  echo "clock_short_shift: MISS, the report did not fail on the settling time (see $work/clock_short_shift.log)"
+  misses=$((misses + 1))
+fi
 
 # STALL AND BROADCAST
 check pass stall_placed stall-broadcast $placed OWN_REPORTS="$work/stall_placed"
@@ -70,7 +80,11 @@ echo 'set_disable_timing -from CLK -to QN [get_cells {u_fifo3.full_q*}]' >> "$wo
 check fail stall_disabled_arc stall-broadcast $placed FUNC_SDC="$work/disabled.sdc" OWN_REPORTS="$work/stall_disabled_arc"
 env SOURCE_DB="$place/sablefish.odb" BROKEN_DB="$work/renamed.odb" $PNR_COMMAND tests/own/rename_register.tcl \
   > "$work/renamed.log" 2>&1 || { echo "cannot write $work/renamed.odb"; exit 1; }
-check fail stall_renamed_source stall-broadcast TIMING_DB="$work/renamed.odb" TREE_BUILT=0 OWN_REPORTS="$work/stall_renamed_source"
+check fail stall_renamed_source stall-broadcast TIMING_DB="$work/renamed.odb" TREE_BUILT=0 SPEF_SLOW= SPEF_FAST= OWN_REPORTS="$work/stall_renamed_source"
+
+# HOLD CELLS
+# The placed database has no hold cells yet, so the report has nothing to classify.
+check fail hold_cells_none hold-cells $placed OWN_REPORTS="$work/hold_cells_none"
 
 echo "$misses misses"
 [ $misses -eq 0 ]
