@@ -228,7 +228,10 @@ Memories
 All six macros are ``fakeram_256x128``, each behind ``sf_sram``. The macro is
 16.72 x 84 um, single-port with one read or write a cycle and no write mask,
 with every signal pin on one 84 um edge on M4. Its Liberty is typical only, so
-its arcs take a 10% derate at every corner.
+its arcs take a 10% derate at every corner. Figures that rest on this view
+and on the macro's abstract are estimates: the setup and hold slack of paths
+to and from the macros, the power, and the static IR drop, for which each
+macro is taken to draw 3 mW.
 
 .. list-table::
    :header-rows: 1
@@ -377,6 +380,16 @@ no lockup latches are needed. Synchronizer flops stay off the chains, and no
 chain ends on a synchronizer's first stage. The scan flops are swapped in after
 the floorplan and stitched by location after the first global placement.
 
+The chains are stitched again once the clock tree is built. The ``clk`` flops
+are grouped by the leaf net on their clock pin, the groups are taken nearest
+first from the west end and the flops within a group likewise, and the
+sequence is cut into 15 chains of 1,097 or 1,098 flops. Each shift step then
+runs between flops of one leaf, except where the chain passes from one leaf to
+the next. Stitched by location alone, neighbours on a chain sat on different
+branches of the tree, and the skew between branches needed a hold cell on most
+SI pins (8,586 of 11,709 hold cells in the layout of run R06). The ``pclk``
+chain keeps its order, since its tree has a skew of a few ps.
+
 Clock gating covers every pipeline stage bank, FIFO entry bank, scale bank,
 sorter bank, sample buffer and write-port stage. Every gate is an
 ``sf_clock_gate`` with its test enable on ``scan_en``. A gate's enable is a
@@ -386,6 +399,40 @@ condition, its clear and its reset leaf, so that a bank that holds control
 state is clocked during reset and at every clear. The sorter is one bank,
 enabled by candidate valid, clear or reset; its entries choose hold, shift,
 load or clear by D-side muxes.
+
+Clock tree and hold
+~~~~~~~~~~~~~~~~~~~
+
+The clock enters on the west edge and runs on a trunk of three buffers to the
+middle of the band, where the tree starts. The clock gates are sinks of the
+tree, with subtrees of their own. Each SRAM is hung on the register tree by a
+buffer of its own, fed from the net two buffers above the nearest ungated
+leaf, so that every macro is clocked ahead of its registers and its 50 ps hold
+time costs few delay cells.
+
+Hold is repaired after the tree and after global routing with a margin of
+7 ps, and the ECO on the extracted wires lifts every endpoint under 6 ps. The
+block is timed flat in the chip, where hold inside a block has read 4 to 6 ps
+worse than the block alone, so the block keeps that much in hand. The repairs
+may add at most 8% of the cells each. A larger need points to a fault in the
+tree or the chains, so the stage then fails instead of filling the core.
+
+Most delay cells that remain serve two kinds of path (run R07):
+
+* Port inputs. The port registers are clocked within 6 ps of the budgets'
+  reference register at FF. The input's minimum delay of 0 counts from that
+  reference, which shares no clock path with the port register, so the 5%
+  derate on about 210 ps of latency, the 10 ps hold uncertainty and the flop's
+  hold time exceed the port buffer's delay by about 20 ps, and each input
+  keeps about two delay cells. Clocking the port registers that much earlier
+  would stay inside the 50 ps around the mean arrival within which the
+  sign-off holds registers on port paths, but it moves the same need onto
+  their outputs: the write port's pin registers already drive the next stage
+  (``u_writer.spare``) through one inverter with one delay cell a bit.
+* Register to register between clock gates. A register behind one gate often
+  drives a register behind another through one gate or none. The derates on
+  the clock paths after they part, and the 10 ps uncertainty, are larger than
+  clock-to-output plus one gate.
 
 Floorplan
 ---------
@@ -411,6 +458,11 @@ width is that area divided by the height, and the die keeps an aspect between
 about 8,500 um2 of cells. ``SORT_DEPTH`` is 96, the smallest depth of the
 accepted range that gives this outline with some margin (see Outline figures).
 The outline is 372.06 x 90.72 um.
+
+The outline was frozen with the RTL at run R05. From then on the floorplan
+takes the die and core from the settings (``DIE_AREA`` and ``CORE_AREA``), so a
+netlist change cannot move it, and utilization is a measured figure. At the
+freeze the synthesized cells and the macros filled 53.0% of the core.
 
 * The lanes, read skids and the write path's second stage sit beside the
   macro groups; the FIFOs, the stall source, the arbiter and the sorter take
@@ -488,7 +540,13 @@ A = 0.53 x 31,946 - 8,427 = 8,504 um2. Each sorter entry adds about 48 um2,
 so 4:1 is reached from a depth of about 88. The depth that places nearest
 53,000 cells is 80, whose die is 3.91:1; at 96 the die is 4.10:1 with about
 58,400 placed cells. The outline target binds and the cell count of 53,000 is
-an estimate, so we use 96 and accept about 10% more placed cells.
+an estimate, so we use 96.
+
+The planned size is therefore corrected to the measured placed count at
+``SORT_DEPTH`` = 96, 58,441 cells (run R02), about 10% above the first
+estimate. The ceiling of 106,000 synthesized cells in the limits is not a
+size target. It bounds synthesis at twice the planned count, so that
+synthesis settings alone cannot fail the size check.
 
 Vt mix
 ~~~~~~
