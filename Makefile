@@ -315,3 +315,4 @@ test-own-checks:
 .PHONY: ci
 ci:
 	scripts/ci.sh
+include flow/handoff.mk

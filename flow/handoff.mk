@@ -1,0 +1,111 @@
+# HAND-OFF VIEWS
+# Every view is rebuilt from the final database of the run, and no stage of the flow is run here.
+HANDOFF_DIR := $(CURDIR)/build/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow fast
+# The models of the other modes are written only to be compared with this one.
+HANDOFF_MODEL_MODE := func
+HANDOFF_SDC_TOLERANCE := 0.5
+HANDOFF_OBSTRUCTION_LAYERS := M1 M2 M3 M4 M5 M6 M7
+HANDOFF_SUPPLY_LAYERS := M8 M9
+HANDOFF_FINAL := $(FINAL_DB) $(FINAL_DEF) $(FINAL_DIR)/$(DESIGN_NAME).v $(FINAL_GDS) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(FINAL_DIR)/$(DESIGN_NAME)_$(corner).spef)
+HANDOFF_REPORTS := $(foreach mode,$(HANDOFF_MODES),$(FINAL_DIR)/timing_$(mode).txt \
+  $(foreach corner,$(HANDOFF_CORNERS),$(foreach kind,setup hold limits skew,$(FINAL_DIR)/$(mode)_$(corner)_$(kind).txt)))
+HANDOFF_ENV = env RUN=$(RUN) FINAL_DB=$(FINAL_DB) FINAL_SPEF_STEM=$(FINAL_DIR)/$(DESIGN_NAME) \
+  HANDOFF_WORK_DIR=$(HANDOFF_WORK) NUM_CORES=$(NUM_CORES)
+HANDOFF_FAIL_ON = --fail-on 'WARNING STA-[0-9]+\] .* not found' --fail-on '^\[ERROR'
+# Liberty of one corner, for a shell loop over $$corner.
+HANDOFF_CORNER_LIBS = $$(case $$corner in (slow) echo '$(LIB_FILES)';; (fast) echo '$(FAST_LIB_FILES)';; esac)
+
+.PHONY: handoff handoff-start handoff-sdc handoff-sdc-check handoff-liberty handoff-abstract handoff-copy handoff-reports \
+        handoff-views
+.NOTPARALLEL: handoff
+
+handoff: handoff-start handoff-sdc handoff-sdc-check handoff-liberty handoff-abstract handoff-copy handoff-reports \
+  handoff-views
+
+# The old views go first, so that a view that is not written again cannot pass for a new one.
+handoff-start:
+	@for file in $(HANDOFF_FINAL) $(HANDOFF_REPORTS); do \
+	  [ -e $$file ] || { echo "handoff: $$file is missing, the final stage of run $(RUN) has not been built" >&2; exit 1; }; done
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_WORK)
+
+# SDC
+handoff-sdc:
+	@for mode in $(HANDOFF_MODES); do \
+	  $(STAGE) --name handoff-sdc-$$mode --stamp $(HANDOFF_WORK)/.stamp-sdc-$$mode --log $(HANDOFF_WORK)/sdc_$$mode.log \
+	    --inputs $(FINAL_DB) $(CURDIR)/constraints/$$mode.sdc flow/handoff_sdc.tcl flow/handoff_slack.tcl flow/corners.tcl \
+	    --outputs $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/sdc/$(DESIGN_NAME)_$${mode}_$(corner).sdc \
+	      $(HANDOFF_WORK)/sdc_$${mode}_$(corner)_model.sdc) $(HANDOFF_WORK)/sdc_$${mode}_reference.tsv \
+	      $(HANDOFF_WORK)/sdc_$${mode}_ports.tsv \
+	    $(HANDOFF_FAIL_ON) \
+	    -- $(HANDOFF_ENV) MODE=$$mode MODE_SDC=$(CURDIR)/constraints/$$mode.sdc HANDOFF_SDC_DIR=$(HANDOFF_DIR)/sdc \
+	      $(PNR_COMMAND) flow/handoff_sdc.tcl || exit 1; \
+	done
+
+# Every pair is compared before the target fails, so that the table is whole.
+handoff-sdc-check:
+	@failed=; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  rm -f $(HANDOFF_WORK)/sdc_check_$${mode}_$$corner.tsv $(HANDOFF_WORK)/sdc_check_ports_$${mode}_$$corner.tsv; \
+	  $(STAGE) --name handoff-sdc-check-$$mode-$$corner --stamp $(HANDOFF_WORK)/.stamp-sdc-check-$$mode-$$corner \
+	    --log $(HANDOFF_WORK)/sdc_check_$${mode}_$$corner.log \
+	    --inputs $(FINAL_DB) $(HANDOFF_DIR)/sdc/$(DESIGN_NAME)_$${mode}_$$corner.sdc $(HANDOFF_WORK)/sdc_$${mode}_reference.tsv \
+	      $(HANDOFF_WORK)/sdc_$${mode}_ports.tsv flow/handoff_sdc_check.tcl flow/handoff_corner.tcl flow/handoff_slack.tcl \
+	    --outputs $(HANDOFF_WORK)/sdc_check_$${mode}_$$corner.tsv $(HANDOFF_WORK)/sdc_check_ports_$${mode}_$$corner.tsv \
+	    $(HANDOFF_FAIL_ON) \
+	    -- $(HANDOFF_ENV) MODE=$$mode CORNER=$$corner CORNER_LIB_FILES="$(HANDOFF_CORNER_LIBS)" \
+	      MODE_SDC=$(CURDIR)/constraints/$$mode.sdc HANDOFF_SDC=$(HANDOFF_DIR)/sdc/$(DESIGN_NAME)_$${mode}_$$corner.sdc \
+	      HANDOFF_REFERENCE=$(HANDOFF_WORK)/sdc_$${mode}_reference.tsv \
+	      HANDOFF_PORT_REFERENCE=$(HANDOFF_WORK)/sdc_$${mode}_ports.tsv \
+	      HANDOFF_COMPARISON=$(HANDOFF_WORK)/sdc_check_$${mode}_$$corner.tsv \
+	      HANDOFF_PORT_COMPARISON=$(HANDOFF_WORK)/sdc_check_ports_$${mode}_$$corner.tsv \
+	      HANDOFF_SDC_TOLERANCE=$(HANDOFF_SDC_TOLERANCE) \
+	      $(PNR_COMMAND) flow/handoff_sdc_check.tcl || failed="$$failed $$mode/$$corner"; \
+	  [ -s $(HANDOFF_WORK)/sdc_check_$${mode}_$$corner.tsv ] && tail -n +2 $(HANDOFF_WORK)/sdc_check_$${mode}_$$corner.tsv; \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "handoff: the hand-off SDC does not give the project SDC's slack at:$$failed" >&2; exit 1; fi
+
+# LIBERTY
+handoff-liberty:
+	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  if [ $$mode = $(HANDOFF_MODEL_MODE) ]; then folder=$(HANDOFF_DIR)/lib; else folder=$(HANDOFF_WORK); fi; \
+	  $(STAGE) --name handoff-liberty-$$mode-$$corner --stamp $(HANDOFF_WORK)/.stamp-liberty-$$mode-$$corner \
+	    --log $(HANDOFF_WORK)/liberty_$${mode}_$$corner.log \
+	    --inputs $(FINAL_DB) $(HANDOFF_WORK)/sdc_$${mode}_$${corner}_model.sdc flow/handoff_liberty.tcl flow/handoff_corner.tcl \
+	    --outputs $$folder/$(DESIGN_NAME)_$${mode}_$$corner.lib \
+	    $(HANDOFF_FAIL_ON) \
+	    -- $(HANDOFF_ENV) CORNER=$$corner CORNER_LIB_FILES="$(HANDOFF_CORNER_LIBS)" \
+	      MODEL_SDC=$(HANDOFF_WORK)/sdc_$${mode}_$${corner}_model.sdc LIBERTY_FILE=$$folder/$(DESIGN_NAME)_$${mode}_$$corner.lib \
+	      $(PNR_COMMAND) flow/handoff_liberty.tcl || exit 1; \
+	done; done
+
+# LEF AND NETLIST WITH SUPPLY PINS
+handoff-abstract:
+	@$(STAGE) --name handoff-abstract --stamp $(HANDOFF_WORK)/.stamp-abstract --log $(HANDOFF_WORK)/abstract.log \
+	  --inputs $(FINAL_DB) flow/handoff_abstract.tcl \
+	  --outputs $(HANDOFF_DIR)/lef/$(DESIGN_NAME).lef $(HANDOFF_DIR)/netlist/$(DESIGN_NAME)_pg.v \
+	  $(HANDOFF_FAIL_ON) \
+	  -- $(HANDOFF_ENV) SUPPLY_PIN_LAYERS='$(HANDOFF_SUPPLY_LAYERS)' ABSTRACT_LEF=$(HANDOFF_DIR)/lef/$(DESIGN_NAME).lef \
+	    PG_NETLIST=$(HANDOFF_DIR)/netlist/$(DESIGN_NAME)_pg.v $(PNR_COMMAND) flow/handoff_abstract.tcl
+
+# FINAL STAGE'S OWN FILES
+handoff-copy:
+	mkdir -p $(HANDOFF_DIR)/gds $(HANDOFF_DIR)/netlist $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/reports
+	cp $(FINAL_GDS) $(HANDOFF_DIR)/gds/
+	cp $(FINAL_DIR)/$(DESIGN_NAME).v $(HANDOFF_DIR)/netlist/
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(FINAL_DIR)/$(DESIGN_NAME)_$(corner).spef) $(HANDOFF_DIR)/spef/
+	cp $(HANDOFF_REPORTS) $(HANDOFF_DIR)/reports/
+
+# The project's own report, on the final database whatever stage the run has reached since.
+handoff-reports:
+	$(MAKE) --no-print-directory stall-broadcast RUN=$(RUN) OWN_STAGE_DIR=$(FINAL_DIR) OWN_REPORTS=$(HANDOFF_DIR)/reports
+
+# CHECKS AND LIST OF VIEWS
+handoff-views:
+	$(PYTHON_EXE) scripts/handoff_views.py --handoff $(HANDOFF_DIR) --final $(FINAL_DIR) --design $(DESIGN_NAME) --run $(RUN) \
+	  --tech-lef $(TECH_LEF) --macro $(MACRO_MASTER) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
+	  --model-mode $(HANDOFF_MODEL_MODE) --obstruction-layers $(HANDOFF_OBSTRUCTION_LAYERS) \
+	  --supply-layers $(HANDOFF_SUPPLY_LAYERS) --tolerance $(HANDOFF_SDC_TOLERANCE)
