@@ -37,30 +37,67 @@ again only where its token record says so (see Token records).
    * - Logit
      - x = next(logit). Lane i takes raw16 = (x >> 16i) AND 0xFFFF. In the
        ``shaped`` mode the BF16 value is (raw16 AND 0x8000) OR
-       ((118 + ((raw16 >> 7) AND 15)) << 7) OR (raw16 AND 0x7F). In the
-       ``raw`` mode it is raw16 itself, so zero, subnormal, infinity and NaN
-       encodings all occur.
+       ((118 + ((raw16 >> 7) AND 15)) << 7) OR (raw16 AND 0x7F), and in the
+       ``wide`` mode the same with 121 in place of 118. In the ``raw`` mode
+       it is raw16 itself, so zero, subnormal, infinity and NaN encodings all
+       occur.
    * - Factor beat b of a token
      - Rows r = 0 to 3 are four successive next(factor) values, row r on
        ``wr_data[64r+63:64r]``. When b mod 8 = 0 one more value y = next(factor)
-       gives ``wr_scale`` = 116 + (y AND 7). On the other beats ``wr_scale``
-       is driven as 0, which the design ignores.
+       gives ``wr_scale`` = 116 + (y AND 7), or 120 + (y AND 3) in the
+       ``wide`` mode. On the other beats ``wr_scale`` is driven as 0, which
+       the design ignores.
    * - Hidden vector
      - x = next(hvec) is ``hvec_data`` and y = next(hvec) gives
-       ``hvec_scale`` = 116 + (y AND 7).
+       ``hvec_scale`` = 116 + (y AND 7), or 120 + (y AND 3) in the ``wide``
+       mode.
    * - Extra-row beat, word address a
      - Rows r = 0 to 3 are four successive next(extra) values. When a mod 8 = 0
        one more value y = next(extra) gives ``wr_scale`` = 116 + (y AND 7).
        Unless a case places them otherwise, the beats are written before the
        first token in ascending a, from 0 to E/4 - 1.
 
-The workload uses seed 1 and the ``shaped`` mode, with V = 131,072,
+The workload uses seed 1 and the ``wide`` mode, with V = 131,072,
 E = 1,024, top_k = K (``SORT_DEPTH``), ``TEMP`` = 0x1715 and ``SEED`` = 1, so
 the first token loads the seed. It runs 2 tokens, with the extra rows written
 first and no back-pressure: every source offers a beat in every cycle in which
 it can, and ``tok_ready`` is 1. The bench prints
 ``FIGURE cycles_per_token N``, where N is the number of cycles from the
 ``tok_valid`` and ``tok_ready`` transfer of token 0 to that of token 1.
+
+The ``wide`` mode is there so that the workload's keys use most of the key
+range and its power activity reaches the upper key bits. Its logits lie
+between 2\ :sup:`-6` and just under 1,024 units in magnitude, and its shift
+sh runs from -2 to 4, so a correction stays below 512 units and no key can
+reach the clamp at 2,048 units. The extra rows keep the scales of the other
+modes, whose corrections also stay below 512 units.
+``python3 model/gen_cases.py`` fails when a workload key saturates or when
+two of a token's first K + 1 ranks have equal keys, and prints the key range
+of each token. At K = 96 it gives the figures below, and ``tb/run_bench.sh``
+on the RTL measures the cycles per token.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Workload figure
+     - Token 0
+     - Token 1
+   * - Key range (units)
+     - -1,090.1 to 1,069.0
+     - -1,084.1 to 1,071.1
+   * - Saturated keys
+     - 0
+     - 0
+   * - Equal keys among ranks 0 to K
+     - 0
+     - 0
+   * - Expected token
+     - 47,738
+     - 81,590
+   * - ``FIGURE cycles_per_token``
+     - \-
+     - 33,189
 
 Case files
 ----------
@@ -197,8 +234,8 @@ hidden vector that the bench offers.
    * - 2
      - source
      - 0: ``prng`` in the ``shaped`` mode, 1: ``prng`` in the ``raw`` mode,
-       2: explicit. A ``prng`` record draws from the streams, an explicit one
-       leaves them untouched
+       2: explicit, 3: ``prng`` in the ``wide`` mode. A ``prng`` record draws
+       from the streams, an explicit one leaves them untouched
    * - 3
      - beats
      - V/4 of the configuration that the token uses, after clamping. The bench
@@ -270,10 +307,11 @@ A reset record drives the pins at the reset beat while every source keeps
 offering. After ``rst_n``, the token of the record and any later beats already
 accepted are lost, and every driver starts again at the next record, the APB
 driver included. After ``presetn``, alone or with ``rst_n``, the APB driver
-waits for ``pready``, reads the five configuration registers, checks their
-reset values and polls ``STATUS`` until PENDING is 0. After ``presetn`` alone
-no token is lost, and the first factor beat of the next record waits for these
-reads.
+offers a ``STATUS`` read while the pin is still low. The read must complete in
+the first open cycle and return PENDING = 1. The driver then polls ``STATUS``
+until PENDING is 0, reads the five configuration registers and checks their
+reset values. After ``presetn`` alone no token is lost, and the first factor
+beat of the next record waits for these reads.
 
 Extra-row events
 ~~~~~~~~~~~~~~~~
@@ -324,7 +362,9 @@ Checks in every run
   third ``pclk`` edge after ``presetn`` falls.
 * No ready, ``tok_valid`` or ``pready`` is 1 before the fifth rising edge of
   its clock after its pin rises. Every source offers a beat in every cycle
-  around the release, so a beat taken early shows as a wrong token.
+  around the release, so a beat taken early shows as a wrong token. An APB
+  access held across the ``presetn`` release completes at exactly the fifth
+  ``pclk`` edge.
 * While ``tok_ready`` is held 0, the logit beats accepted after ``tok_valid``
   rose never exceed the beats of the next two records.
 * ``scan_out`` is 0.
@@ -335,16 +375,108 @@ Runs
 There are ten cases. ``reset_core`` and ``reset_both`` run a second time at
 the minimum reset length of 8 cycles and another pacing seed, which makes
 twelve runs. Together they must take less than 40 s on the RTL in Verilator.
-The full-size tokens (two in ``workload``, one in each ``reset_both`` run)
-account for most of the time. The token counts below are those of K = 96.
+The bench check of ``signoff run signoff/sablefish.toml --only
+bench,coverage,mutants`` measured 17.4 s (``rtl_simulation_s``), most of it in
+the sweeps of the five reset runs. ``tb/run_bench.sh`` gave 1.6 to 3.0 s for
+each reset run and 1.3 s for the two full-size tokens of ``workload``. The
+token counts below are those of K = 96.
 
 ``+reset_cycles=N`` overrides the reset length of every record. Before its
 case starts, each of the three reset runs also sweeps a reset of its own kind,
 at the minimum length, through every ``clk`` cycle of an APPLY transfer (92
-steps). Each step ends with a probe token whose index the bench computes
-itself from the sampler arithmetic of the specification, so the sweep needs no
-case file. The sweep covers the configuration handshake only, not the status
-handshake.
+steps), and then through the status handshake (below). Each step has a probe
+token whose index the bench computes itself from the sampler arithmetic of
+the specification, so the sweeps need no case file.
+
+The status handshake carries CORE_READY and TOKENS from the core to the
+register file. In each step of the status sweep the bench holds the probe
+token on ``tok`` until both handshakes are idle and takes it in a chosen
+cycle. The token count changes, so the core raises its status request one
+cycle later. The reset pins fall a set number of cycles after the transfer,
+each held for 8 cycles of its own clock. Each of the four crossings of the
+handshake takes at most three cycles of the receiving clock, which bounds the
+handshake at 2 + 2 (30 + 3) = 68 cycles from the transfer. With the 12 cycles
+of margin of the APPLY sweep, the pins fall up to 79 cycles after the
+transfer.
+
+A reset acts on the edges of its own clock, so we sweep the two clocks in
+separate passes. In the ``clk`` pass the transfer keeps its phase to ``pclk``
+and the pins move by one ``clk`` cycle a step, so the core leaves assert in
+every ``clk`` cycle of the handshake. In the ``pclk`` pass the pins keep their
+phase to ``pclk`` and the transfer moves, which does the same for the
+``presetn`` leaves. These assert four ``pclk`` cycles after the pin, so a lone
+``presetn`` also falls up to 42 cycles before the transfer. With both resets,
+both pins fall in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 40 16
+
+   * - Run
+     - Reset
+     - Passes, pin fall after the transfer
+     - Steps
+   * - ``reset_core`` (both runs)
+     - ``rst_n``
+     - ``clk``, 0 to 79 cycles
+     - 80
+   * - ``reset_apb``
+     - ``presetn``
+     - ``pclk``, -42 to 79 cycles
+     - 122
+   * - ``reset_both`` (both runs)
+     - both
+     - ``clk`` and ``pclk``, 0 to 79 cycles each
+     - 160
+
+Each step checks the following.
+
+* Before the transfer, ``STATUS`` reads PENDING = 0, CORE_READY = 1 and
+  TOKENS equal to the tokens taken since the last core reset, so the previous
+  step's reset left the handshake working.
+* The probe token has the expected index.
+* The port rules of every run hold (below). The next probe token's logit,
+  vector and extra-row beats are offered from the pin fall on, so each core
+  port has a beat waiting across the ``rst_n`` release. After ``presetn`` the
+  ``STATUS`` read across the release completes in the first open cycle with
+  PENDING = 1.
+* After ``presetn`` alone, the first ``STATUS`` read with PENDING = 0 shows
+  CORE_READY = 1 and TOKENS including the token just taken, because the core
+  kept its count.
+* After ``presetn`` the five configuration registers read their reset
+  values, and after ``rst_n`` alone they read as written.
+* 20 ``pclk`` cycles after the recovery, ``STATUS`` reads PENDING = 0,
+  CORE_READY = 1 and TOKENS, which is 0 after ``rst_n``.
+
+A token without a reset closes the sweep, and ``STATUS`` must count it 20
+``pclk`` cycles later. The configuration of each step is written after the
+reset of the step before, and the factor beats wait for it.
+
+The sweep has two limits. When ``rst_n`` is among the pins, they cannot fall
+before the transfer, because the core would close ``tok`` first, so the core
+leaves assert from the third cycle of the request on. The cycle in which the
+core has seen the acknowledge while its request is still high always ends
+within 3 ns of a ``pclk`` edge, so no ``presetn`` leaf asserts in it.
+
+We measured the reach of the sweep on the RTL at K = 96, with the five reset
+runs and monitors on the handshake signals added to a copy of the bench. A
+handshake without a reset took 52 to 61 cycles from the request. The core
+leaves asserted in each of the 80 cycles from 3 to 82 after the request. The
+``presetn`` leaves asserted in each of the 122 cycles from 9 before to 112
+after it in ``reset_apb``, and in each of the 80 cycles from 35 to 114 after it
+in the ``pclk`` pass of ``reset_both``.
+
+The same monitors showed a hazard that no simulation of the RTL can fail on.
+When ``rst_n`` drops the status request before the register file has
+captured it, the register file still sees the request through its
+synchronizer. The core's first send after the release then reloads the
+status holding registers between 0.8 and 10 ns before the ``pclk`` edge that
+captures them in these runs, although the qualified crossing assumes that
+they are stable while the register file sees the request. The
+simulation captures either the old or the new copy, and the send that follows
+the core's configuration capture corrects ``STATUS`` a few ``pclk`` cycles
+later. In silicon the first capture can mix bits of the two copies for those
+cycles.
 
 ``reset_core`` then runs a resend race of 33 steps. Each step pulses
 ``rst_n`` for 8 cycles while the bench writes ``TOPK`` back to back with a new
@@ -369,7 +501,8 @@ second pulse, and the ``reset_core`` run at K = 96 reports 21 of 33.
      - What it covers
    * - ``workload``
      - S6
-     - The shared workload above, two full-size tokens from the generator. The
+     - The shared workload above, two full-size tokens from the generator in
+       the ``wide`` mode. The
        throughput budget with the ping-pong hand-over is checked as
        ``FIGURE cycles_per_token`` at most 33,500. ``VOCAB`` is written as
        0x3FFFC, so the clamp of V to 131,072 is on this path too
@@ -455,6 +588,19 @@ No token is built to show a scale bank bit stuck at 0 in factor groups 8 to
 31, or a single key or index bit of the sample buffer at ranks other than 64
 and 77. Whether a run shows such a fault has not been measured.
 
+Mutants
+-------
+
+The sign-off draws 30 mutants over all modules and 20 more in control logic.
+``signoff run signoff/sablefish.toml --only bench,coverage,mutants`` on the
+runs above caught 30 of 30 and 19 of 20, with 99.75% of lines and 99.71% of
+branches covered. The survivor, mutant 90, inverts ``draw_done`` as the
+condition under which ``u_sampler`` clears ``found_q`` in its DRAW phase. WEIGH
+clears ``draw_step_q`` and DRAW ends when its bit 3 is set, so DRAW lasts nine
+cycles, and the mutant clears ``found_q`` in the first eight of them instead
+of the last. Outside an assertion, ``found_q`` is read only in PICK, which it
+enters as 0 either way, so the mutant changes no output.
+
 Model and cases
 ---------------
 
@@ -488,5 +634,6 @@ any group of the V = 2,048 token, index bit 10 set at the drawn rank and key
 bit 1 cleared at rank 64 (``limits``).
 
 It also checks that the rising tokens of ``ascending`` and ``stalls`` rise
-strictly, that token 1 of ``ascending`` stays below token 0's K-th key, and
-that the two outcomes of a boundary record differ.
+strictly, that token 1 of ``ascending`` stays below token 0's K-th key, that
+the two outcomes of a boundary record differ, and that no workload key
+saturates and no two of a workload token's first K + 1 ranks have equal keys.

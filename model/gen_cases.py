@@ -15,7 +15,7 @@ HEADER_WORDS = 16
 RECORD_WORDS = 32
 
 NONE, BEFORE, INSIDE, BOUNDARY = 0, 1, 2, 3
-SHAPED, RAW, EXPLICIT = 0, 1, 2
+SHAPED, RAW, EXPLICIT, WIDE = 0, 1, 2, 3
 RESET_NONE, RESET_CORE, RESET_APB, RESET_BOTH = 0, 1, 2, 3
 
 WRITE_ORDER = [m.REG_VOCAB, m.REG_EXTRA, m.REG_TEMP, m.REG_TOPK, m.REG_SEED]
@@ -65,6 +65,7 @@ class Case:
     cycle_limit: int = 0
     apb_checks: bool = False
     variants: tuple = ()
+    spread: bool = False
 
 
 @dataclass
@@ -74,6 +75,7 @@ class Result:
     alternative: Optional[int] = None
     config: Optional[m.Config] = None
     token: Optional[m.Token] = None
+    key_range: Optional[tuple] = None
 
 
 # WRONG RULES FOR THE SENSITIVITY CHECK
@@ -95,6 +97,44 @@ class VariantBlock(m.Sablefish):
         super()._reset_core_state()
         if self.variant == "extra_kept" and opened:
             self.extra_opened = opened
+
+
+# WIDE MODE OF THE SHARED GENERATOR
+# Logits of 2^-6 to just under 2^10 and corrections shifted by -2 to 4 keep
+# every key below 1,536 units in magnitude, so none can saturate.
+def wide_logit(raw16):
+    return (raw16 & 0x8000) | ((121 + ((raw16 >> 7) & 15)) << 7) | (raw16 & 0x7F)
+
+
+def wide_scale(value):
+    return 120 + (value & 3)
+
+
+def wide_token(source, vocab_words):
+    logits = []
+    for _ in range(vocab_words):
+        x = source.logit.next()
+        logits.extend(wide_logit((x >> (16 * lane)) & 0xFFFF) for lane in range(4))
+    rows = []
+    scales = []
+    for beat in range(vocab_words):
+        rows.extend(source.factor.next() for _ in range(4))
+        if beat % 8 == 0:
+            scales.append(wide_scale(source.factor.next()))
+    hidden = source.hvec.next()
+    return m.Token(hidden, wide_scale(source.hvec.next()), logits, rows, scales)
+
+
+def check_spread(name, number, entries, sort_depth):
+    saturated = sum(1 for key, _ in entries if key in (m.KEY_MIN, m.KEY_MAX))
+    if saturated:
+        raise AssertionError(f"{name}: token {number} has {saturated} saturated keys")
+    ranked = m.top_entries(entries, sort_depth + 1)
+    ties = sum(1 for first, second in zip(ranked, ranked[1:]) if first[0] == second[0])
+    if ties:
+        raise AssertionError(f"{name}: token {number} has {ties} tied keys in its first K + 1 ranks")
+    keys = [key for key, _ in entries]
+    return min(keys), max(keys)
 
 
 # EXPLICIT DATA
@@ -307,6 +347,8 @@ def run_case(case, sort_depth, variant=None):
             token = record.data(config, number)
         elif lost:
             token = None
+        elif record.source == WIDE:
+            token = wide_token(source, config.vocab_words)
         else:
             token = source.token(config.vocab_words, raw=record.source == RAW)
 
@@ -320,7 +362,13 @@ def run_case(case, sort_depth, variant=None):
             continue
         lost_before = False
 
-        ranked = block.ranked(config, token)
+        key_range = None
+        if case.spread and variant is None:
+            entries = block.entries(config, token)
+            key_range = check_spread(case.name, number, entries, block.sort_depth)
+            ranked = m.top_entries(entries, block.sort_depth)
+        else:
+            ranked = block.ranked(config, token)
         draw = block.generator.draw(config.seed_load, config.seed)
         block.tokens_emitted += 1
         index = m.sample(ranked, config.top_k, config.temp, draw)
@@ -329,7 +377,7 @@ def run_case(case, sort_depth, variant=None):
             if config.seed_load and variant is None:
                 raise ValueError(f"{case.name}: boundary record {number} loads the seed")
             alternative = m.sample(ranked, previous.top_k, previous.temp, draw)
-        results.append(Result(True, index, alternative, config, token))
+        results.append(Result(True, index, alternative, config, token, key_range))
         if variant is None:
             for text, fault in record.faults:
                 if fault(block, config, token, draw) == index:
@@ -466,9 +514,9 @@ def write_case(case, sort_depth, folder):
 def workload(k):
     writes = {m.REG_VOCAB: 0x3FFFC, m.REG_EXTRA: 1024, m.REG_TEMP: 0x1715,
               m.REG_TOPK: k, m.REG_SEED: 1}
-    records = [Record(reinit=True, seed=1, timing=BEFORE, writes=writes, apply=True), Record()]
+    records = [Record(WIDE, reinit=True, seed=1, timing=BEFORE, writes=writes, apply=True), Record(WIDE)]
     events = [Event(0, 0, address) for address in range(256)]
-    return Case("workload", records, events, cycle_limit=33500)
+    return Case("workload", records, events, cycle_limit=33500, spread=True)
 
 
 def backpressure(k):
@@ -977,6 +1025,11 @@ def generate(sort_depth, folder, names=None, quiet=False):
                 (f"{r.index}" + (f"|{r.alternative}" if r.alternative is not None else ""))
                 if r.emitted else "lost" for r in results)
             print(f"{case.name:13s} {len(case.records):2d} tokens: {tokens}")
+            for number, result in enumerate(results):
+                if result.key_range:
+                    low, high = (value / 4096 for value in result.key_range)
+                    print(f"{'':13s} token {number}: keys {low:.1f} to {high:.1f}, none saturated, "
+                          f"no tie in ranks 0 to K")
     readme = folder / "README.rst"
     readme.write_text(
         "Testbench cases\n"

@@ -1,7 +1,7 @@
 #!/bin/bash
 set -u
 cd "$(dirname "$0")/.."
-out=build/bench/verilator
+out="${BENCH_OUT:-build/bench/verilator}"
 mkdir -p "$out"
 
 if [ -f design.json ]; then

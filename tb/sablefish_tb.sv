@@ -124,7 +124,7 @@ module sablefish_tb;
   longint      pclk_cycle = 0;
   longint      release_cycle = 0;
   longint      timeout_base = 0;                    // the case's run length counts from here
-  localparam longint SWEEP_LIMIT = 64'd400_000;
+  localparam longint SWEEP_LIMIT = 64'd1_000_000;
   realtime     last_clk_rise = 0;
 
   // STIMULUS GENERATOR
@@ -144,20 +144,21 @@ module sablefish_tb;
     return next_state;
   endfunction
 
-  function automatic logic [63:0] shape_logits(logic [63:0] value, bit raw);
+  // Mode is word 2 of a record: 0 shaped, 1 raw, 3 wide.
+  function automatic logic [63:0] shape_logits(logic [63:0] value, logic [31:0] mode);
     logic [63:0] beat;
     logic [15:0] lane_bits;
     logic [7:0]  exponent;
     for (int lane = 0; lane < 4; lane++) begin
       lane_bits = value[16*lane +: 16];
-      exponent = 8'd118 + {4'd0, lane_bits[10:7]};
-      beat[16*lane +: 16] = raw ? lane_bits : {lane_bits[15], exponent, lane_bits[6:0]};
+      exponent = (mode == 32'd3 ? 8'd121 : 8'd118) + {4'd0, lane_bits[10:7]};
+      beat[16*lane +: 16] = mode == 32'd1 ? lane_bits : {lane_bits[15], exponent, lane_bits[6:0]};
     end
     return beat;
   endfunction
 
-  function automatic logic [7:0] stim_scale(logic [63:0] value);
-    return 8'd116 + {5'd0, value[2:0]};
+  function automatic logic [7:0] stim_scale(logic [63:0] value, logic [31:0] mode);
+    return mode == 32'd3 ? 8'd120 + {6'd0, value[1:0]} : 8'd116 + {5'd0, value[2:0]};
   endfunction
 
   // REPORTING
@@ -194,7 +195,7 @@ module sablefish_tb;
     return int'(rec(t, 5));
   endfunction
 
-  // Word 2 of a record: 0 shaped, 1 raw, 2 explicit data from the files
+  // Word 2 of a record: 0 shaped, 1 raw, 2 explicit data from the files, 3 wide
   function automatic bit explicit_rec(int t);
     return rec(t, 2) == 32'd2;
   endfunction
@@ -272,7 +273,7 @@ module sablefish_tb;
     // Explicit records and events take their data from the files in order; the others from the generator.
     total_beats = 0;
     for (int t = 0; t < token_total; t++) begin
-      if (beats_of(t) < 1 || beats_of(t) > 32768 || rec(t, 2) > 2) begin
+      if (beats_of(t) < 1 || beats_of(t) > 32768 || rec(t, 2) > 3) begin
         fail($sformatf("record %0d: %0d beats, source %0d", t, beats_of(t), rec(t, 2)));
         return;
       end
@@ -568,7 +569,7 @@ module sablefish_tb;
       logit_beat_data = logit_file[beat_base[logit_rec] + logit_beat];
     end else begin
       logit_stream = stim_next(logit_stream);
-      logit_beat_data = shape_logits(logit_stream, rec(logit_rec, 2)[0]);
+      logit_beat_data = shape_logits(logit_stream, rec(logit_rec, 2));
     end
     logit_loaded = 1'b1;
   endtask
@@ -596,7 +597,7 @@ module sablefish_tb;
       hvec_stream = stim_next(hvec_stream);
       value = hvec_stream;
       hvec_stream = stim_next(hvec_stream);
-      hvec_beat_data = {stim_scale(hvec_stream), value};
+      hvec_beat_data = {stim_scale(hvec_stream, rec(hvec_rec, 2)), value};
     end
     hvec_loaded = 1'b1;
   endtask
@@ -661,7 +662,7 @@ module sablefish_tb;
           wr_beat_scale = '0;
           if (address[2:0] == 3'd0) begin
             extra_stream = stim_next(extra_stream);
-            wr_beat_scale = stim_scale(extra_stream);
+            wr_beat_scale = stim_scale(extra_stream, 32'd0);
           end
         end
         wr_beat_addr = address;
@@ -683,7 +684,7 @@ module sablefish_tb;
           wr_beat_scale = '0;
           if (wr_beat % 8 == 0) begin
             factor_stream = stim_next(factor_stream);
-            wr_beat_scale = stim_scale(factor_stream);
+            wr_beat_scale = stim_scale(factor_stream, rec(wr_rec, 2));
           end
         end
         wr_beat_addr = ~wr_beat[7:0];
@@ -770,6 +771,8 @@ module sablefish_tb;
   longint sweep_fire_cycle = 0;
   int     sweep_fire_length = 8;
   bit     sweep_hold_factor = 1'b0;       // keep the probe's factor beats back after the fire
+  bit     tok_held = 1'b0;                // tok_ready stays 0 until tok_release_cycle
+  longint tok_release_cycle = 0;
 
   function automatic bit resets_pending();
     for (int t = reset_next; t < token_total; t++) if (rec(t, 14) != 0) return 1'b1;
@@ -987,6 +990,7 @@ module sablefish_tb;
     end else begin
       tok_ready = !idle_tok;
     end
+    if (tok_held && core_cycle < tok_release_cycle) tok_ready = 1'b0;
     // Outputs are not judged before the power-up reset has closed the ports.
     if (tok_valid === 1'b1 && tok_ready && core_reset_count == 1 && !rst_n && core_edges_low < PORT_CLOSE_EDGES) begin
       tok_take = 1'b1;
@@ -1232,6 +1236,9 @@ module sablefish_tb;
     bit completed;
     bit apb_hit;
     bit core_hit;
+    bit across;
+    bit registers_due;
+    registers_due = 1'b0;
     forever begin
       apb_hit = apb_reset_count != apb_resets_seen;
       core_hit = core_reset_count != apb_core_resets_seen;
@@ -1240,10 +1247,13 @@ module sablefish_tb;
       apb_core_resets_seen = core_reset_count;
       if (apb_hit) begin
         apb_factor_block = 1'b1;
+        registers_due = 1'b1;
         shadow_reset();
         while (!presetn && apb_edges_low < PORT_CLOSE_EDGES) @(negedge pclk);
+        across = !presetn;
         apb_status(value, completed);
         if (!completed) continue;
+        if (across && value[0] !== 1'b1) fail($sformatf("STATUS %h at the first access after presetn, PENDING expected", value));
       end
       if (core_hit) begin
         apb_done_upto = restart_rec > apb_done_upto ? restart_rec : apb_done_upto;
@@ -1251,6 +1261,15 @@ module sablefish_tb;
       end
       apb_poll(core_hit, completed);
       if (!completed) continue;
+      if (registers_due) begin
+        apb_read_shadow(ADDR_VOCAB, completed);
+        apb_read_shadow(ADDR_EXTRA, completed);
+        apb_read_shadow(ADDR_TEMP, completed);
+        apb_read_shadow(ADDR_TOPK, completed);
+        apb_read_shadow(ADDR_SEED, completed);
+        if (!completed) continue;
+        registers_due = 1'b0;
+      end
       if (apb_reset_count == apb_resets_seen && core_reset_count == apb_core_resets_seen) begin
         apb_factor_block = 1'b0;
         return;
@@ -1432,6 +1451,138 @@ module sablefish_tb;
     end
   endtask
 
+  // STATUS SWEEP
+  // Each step holds its probe token on tok until both handshakes are idle and then takes it in a
+  // chosen cycle. The token count changes, so the core sends STATUS to the register file, and the
+  // reset falls a swept number of cycles from that transfer. The request rises one cycle after the
+  // transfer, and each of the four crossings takes at most three cycles of the receiving clock, so
+  // the handshake is over within 2 + 2 (3 pclk + 3 clk) cycles. Twelve more cycles are added, as in
+  // the APPLY sweep.
+  //
+  // Leaves act on their own clock's edges, so the two clocks are swept apart. In a clk pass the
+  // transfer keeps its place against pclk and the pin moves, so the core leaves meet every clk cycle
+  // of the handshake. In a pclk pass the pin keeps its place against pclk and the transfer moves, so
+  // the presetn leaves do. A presetn pin also falls up to four pclk cycles ahead of the transfer,
+  // because its leaves assert that much later.
+  localparam int STATUS_DRAW_BASE = 256;
+
+  task automatic status_config(logic [31:0] seed, output bit completed);
+    probe_config(completed);
+    apb_write(ADDR_SEED, seed, 1'b0, completed);
+    apb_write(ADDR_CTRL, 32'h1, 1'b0, completed);
+    apb_poll(1'b1, completed);
+    if (!completed) fail("status sweep: APPLY not completed");
+  endtask
+
+  // Keys, TEMP, TOPK and seed of a status step, drawn while the token before it is still held.
+  task automatic status_draw(int step, output logic [31:0] seed);
+    probe_draw(STATUS_DRAW_BASE + step);
+    if (step % 4 >= 2) probe_boundary(STATUS_DRAW_BASE + step, seed);
+    else seed = 32'h2468_ACE1 + 32'(step) * 32'h9E37_79B1;
+  endtask
+
+  task automatic status_expect(int step, logic [31:0] expected, string when);
+    logic [31:0] value;
+    bit          completed;
+    apb_status(value, completed);
+    if (!completed) fail($sformatf("status step %0d: STATUS read %s not completed", step, when));
+    else if (value !== expected)
+      fail($sformatf("status step %0d: STATUS %h %s, expected %h", step, value, when, expected));
+  endtask
+
+  task automatic status_sweep(int kind, output int tokens);
+    logic [31:0] seed;
+    logic [31:0] next_seed;
+    bit          completed;
+    bit          pclk_pass;
+    int          pclk_cycles;
+    int          span;
+    int          lead;
+    int          clk_steps;
+    int          steps;
+    int          offset;
+    int          waited;
+    longint      fire_at;
+    pclk_cycles = int'($ceil(10.0 / period_ns));
+    span = 2 + 2 * (3 * pclk_cycles + 3) + 12;
+    lead = kind == 2 ? 4 * pclk_cycles + 2 : 0;
+    clk_steps = kind[0] ? span : 0;
+    steps = clk_steps + (kind[1] ? lead + span : 0);
+    $display("status sweep %0d: %0d steps, %0d in the clk pass and %0d in the pclk pass, from %0d to %0d cycles after the transfer",
+             kind, steps, clk_steps, steps - clk_steps, -lead, span - 1);
+
+    // The first token has no reset ahead of it, and every later one is offered across the release.
+    status_draw(0, seed);
+    probe_factor_ok = 1'b0;
+    probe_refill();
+    probe_mode = 1'b1;
+    sweep_hold_factor = 1'b1;
+    for (int step = 0; step <= steps; step++) begin
+      status_config(seed, completed);
+      probe_weigh();
+      probe_expect = probe_sample(xorshift32(seed == 0 ? 32'h9E37_79B9 : seed));
+      probe_expect_valid = 1'b1;
+      probe_factor_ok = 1'b1;
+      if (step == steps) begin
+        probe_wait(step);
+        repeat (20) @(negedge pclk);
+        status_expect(step, {16'(tokens_since_reset), 14'd0, 2'b10}, "20 pclk cycles after the last token");
+        break;
+      end
+
+      tok_held = 1'b1;
+      tok_release_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+      waited = 0;
+      while (tok_valid !== 1'b1) begin
+        @(negedge pclk);
+        waited++;
+        if (waited > 1000) begin
+          fail($sformatf("status step %0d: probe token never offered", step));
+          finish_run();
+        end
+      end
+      status_expect(step, {16'(tokens_since_reset), 14'd0, 2'b10}, "with the token held");
+
+      // The next step is drawn now, so that its beats are offered from the fire on.
+      status_draw(step + 1, next_seed);
+      pclk_pass = step >= clk_steps;
+      offset = pclk_pass ? step - clk_steps - lead : step;
+      fire_at = core_cycle + longint'(lead + span) + 4;
+      if (pclk_pass) begin
+        tok_release_cycle = fire_at - 1 - longint'(offset);
+      end else begin
+        tok_release_cycle = fire_at - longint'(span);
+        fire_at = tok_release_cycle + 1 + longint'(offset);
+      end
+      sweep_fire_cycle = fire_at;
+      sweep_fire_kind = kind;
+      while (sweep_fire_kind != 0 || probe_expect_valid) @(negedge pclk);
+      tok_held = 1'b0;
+
+      // After presetn alone the core still counts the token, and STATUS must show it once PENDING
+      // has fallen. The register file keeps its contents through rst_n alone.
+      apb_recover();
+      if (kind == 2 && last_status !== {16'(tokens_since_reset), 14'd0, 2'b10})
+        fail($sformatf("status step %0d: STATUS %h when PENDING fell after presetn, expected TOKENS %0d and CORE_READY",
+                       step, last_status, tokens_since_reset));
+      if (kind[0] && tokens_since_reset != 0)
+        fail($sformatf("status step %0d: %0d tokens counted after rst_n", step, tokens_since_reset));
+      if (kind == 1) begin
+        apb_read_shadow(ADDR_VOCAB, completed);
+        apb_read_shadow(ADDR_EXTRA, completed);
+        apb_read_shadow(ADDR_TEMP, completed);
+        apb_read_shadow(ADDR_TOPK, completed);
+        apb_read_shadow(ADDR_SEED, completed);
+      end
+      repeat (20) @(negedge pclk);
+      status_expect(step, {16'(tokens_since_reset), 14'd0, 2'b10}, "20 pclk cycles after the recovery");
+      seed = next_seed;
+    end
+    sweep_hold_factor = 1'b0;
+    probe_mode = 1'b0;
+    tokens = steps + 1;
+  endtask
+
   // RESEND RACE
   // The automatic transfer after rst_n starts in the access phase of a TOPK write that still
   // completes with pslverr 0, and the copy holds TOPK from before that write. TOPK is written back
@@ -1525,6 +1676,7 @@ module sablefish_tb;
     bit          new_seed;
     longint      start;
     int          span;
+    int          status_tokens;
     logic [31:0] seed;
     probe_draw(0);
     probe_config(completed);
@@ -1587,6 +1739,7 @@ module sablefish_tb;
     probe_wait(span);
     probe_mode = 1'b0;
     probe_beats = 16;
+    status_sweep(kind, status_tokens);
     if (kind == 1) resend_race();
 
     apb_write(ADDR_VOCAB, 32'h0002_0000, 1'b0, completed);
@@ -1597,7 +1750,7 @@ module sablefish_tb;
     apb_write(ADDR_CTRL, 32'h1, 1'b0, completed);
     apb_poll(1'b1, completed);
     if (last_status[15:0] !== 16'h2) fail($sformatf("STATUS %h after the sweep, expected CORE_READY only", last_status));
-    $display("reset sweep done at cycle %0d, %0d probe tokens", core_cycle, span + 1);
+    $display("reset sweep done at cycle %0d, %0d probe tokens", core_cycle, span + 1 + status_tokens);
   endtask
 
   // APB PLANNER

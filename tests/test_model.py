@@ -182,6 +182,31 @@ class Generators(unittest.TestCase):
         self.assertEqual(scale, 0)
 
 
+class WideMode(unittest.TestCase):
+    def test_wide_logit(self):
+        import gen_cases
+
+        self.assertEqual(gen_cases.wide_logit(0xFFFF), 0xC47F)
+        self.assertEqual(gen_cases.wide_logit(0x0000), 0x3C80)
+        self.assertEqual(gen_cases.wide_logit(0x0380), 0x4000)
+
+    def test_wide_scale(self):
+        import gen_cases
+
+        self.assertEqual([gen_cases.wide_scale(value) for value in (0, 1, 2, 3, 4, 0xFF)],
+                         [120, 121, 122, 123, 120, 123])
+
+    def test_extreme_keys_do_not_saturate(self):
+        import gen_cases
+
+        top = gen_cases.wide_scale(3)
+        for raw, dot in ((0x07FF, 131072), (0x87FF, -130048)):
+            logit = gen_cases.wide_logit(raw)
+            adjust = m.correction(dot, top, top)
+            self.assertEqual(m.add_key(logit, adjust), m.bf16_to_key(logit) + adjust)
+            self.assertLess(abs(m.add_key(logit, adjust)), 1536 * 4096)
+
+
 class Registers(unittest.TestCase):
     def test_clamp_and_reserved_bits(self):
         registers = m.RegisterFile(64)
