@@ -72,7 +72,7 @@ export CTS_MACRO_LEVELS = 2
 # TIMING REPAIR
 # Margins in ps for the repairs after the tree and after global route. The block is timed flat in
 # the chip, where hold inside a block has read 4 to 6 ps worse than alone, so hold keeps 7 ps here
-# and the ECO mends every endpoint under 6 ps on the extracted wires.
+# and the ECO mends every endpoint under ECO_HOLD_MARGIN on the extracted wires.
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 7
 # The delay cells are barred with the other small cells and freed for hold repair alone.
@@ -91,9 +91,11 @@ export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # ECO
 # Delay cells for hold on the routed wires, each with its least delay at FF in ps, and the slack
-# that they aim at. ECO_HOLD_PINS names pins, as INSTANCE/PIN, that get a buffer of their own.
+# that they aim at. The sign-off has read hold about 1 ps below the flow's final report, so the ECO
+# aims at 8 ps for at least 6 ps there. ECO_HOLD_PINS names pins, as INSTANCE/PIN, that get a
+# buffer of their own.
 export ECO_ROUNDS = 3
-export ECO_HOLD_MARGIN = 6
+export ECO_HOLD_MARGIN = 8
 export ECO_HOLD_CELLS = HB1xp67_ASAP7_75t_L 10 HB2xp67_ASAP7_75t_L 16 HB3xp67_ASAP7_75t_L 22 HB4xp67_ASAP7_75t_L 30
 export ECO_HOLD_PINS =
 export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_L
