@@ -68,6 +68,8 @@ export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
 # Each SRAM clock is fed CTS_MACRO_LEVELS buffers above the nearest leaf of the register tree.
 export CTS_MACRO_BUFFER = BUFx6f_ASAP7_75t_L
 export CTS_MACRO_LEVELS = 2
+# Least lead in ps of each macro's clock over the registers that launch into it, at FF.
+export CTS_MACRO_LEAD = 10
 
 # TIMING REPAIR
 # Margins in ps for the repairs after the tree and after global route. The block is timed flat in

@@ -155,6 +155,66 @@ source [file join [file dirname [info script]] scan_restitch.tcl]
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc $::env(SDC_FILE)
+
+# SRAM CLOCK LEAD
+# A macro far from its leaf can still be clocked after the registers that launch into it, because
+# its buffer drives the long way round the macro group to the pin. Such a buffer is moved one level
+# up the tree, at most twice, until the macro leads its earliest register by CTS_MACRO_LEAD at FF.
+proc clock_midpoint {pin} {
+  with_output_to_variable text {report_arrival -scene fast -digits 3 $pin}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "unparsed clock arrival at [get_full_name $pin]: $text"
+  }
+  expr {($early + $late) / 2}
+}
+
+proc input_registers {macro} {
+  set registers {}
+  foreach pin [$macro getITerms] {
+    if {![$pin isInputSignal] || [[$pin getMTerm] getName] eq "clk"} continue
+    set net [$pin getNet]
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set cell [$driver getInst]
+      if {[$cell findITerm CLK] ne "NULL"} {
+        lappend registers "[$cell getName]/CLK"
+        break
+      }
+      set inputs [lsearch -all -inline [lmap input [$cell getITerms] {expr {[$input isInputSignal] ? $input : ""}}] ?*]
+      if {[llength $inputs] != 1} break
+      set net [[lindex $inputs 0] getNet]
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+set sram_report [open $::env(REPORTS_DIR)/sram_clocks.txt a]
+for {set round 1} {$round <= 2} {incr round} {
+  set moved 0
+  foreach pin $macro_clocks {
+    set macro [$pin getInst]
+    set registers [input_registers $macro]
+    if {[llength $registers] == 0} {
+      error "no registers found that launch into [$macro getName]"
+    }
+    set own [clock_midpoint [get_pins [$macro getName]/clk]]
+    set first [tcl::mathfunc::min {*}[lmap register $registers {clock_midpoint [get_pins $register]}]]
+    if {$first - $own >= $::env(CTS_MACRO_LEAD)} continue
+    set buffer [[[$pin getNet] getFirstOutput] getInst]
+    set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} continue
+    set upper [[[$driver getInst] findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $upper
+    puts $sram_report [format "round %d: %s led its first register by %.1f ps at FF, %s moves up to %s" \
+      $round [$macro getName] [expr {$first - $own}] [$buffer getName] [$upper getName]]
+    incr moved
+  }
+  if {$moved == 0} break
+  estimate_parasitics -placement
+}
+close $sram_report
 report_clock_skew > $::env(REPORTS_DIR)/clock_skew_before_repair.txt
 
 unset_case_analysis [get_ports scan_en]
