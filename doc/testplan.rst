@@ -368,6 +368,18 @@ Checks in every run
 * While ``tok_ready`` is held 0, the logit beats accepted after ``tok_valid``
   rose never exceed the beats of the next two records.
 * ``scan_out`` is 0.
+* The core's status copy (``status_core_ready`` and ``status_tokens`` in
+  ``u_config``) changes only while both stages of ``u_apb.u_status_req_sync``
+  and ``status_ack`` are 0, as Clocks and resets in ``plan.rst`` requires.
+
+The status copy check is a checker in ``tb/sablefish_checks.sv`` that
+``bind`` places in ``sf_apb``. It stops the run with ``$error`` when the copy
+changes while either stage or ``status_ack`` is 1, and the bench prints the
+number of changes it saw before ``BENCH PASS``. The gate-level netlists and
+the flattened design of the mutant runs have no ``sf_apb``, so the checker is
+not bound there and this check does not run on them at all. The bench then
+prints ``status copy check: not bound``, as every logged run of the mutant
+check under Mutants did.
 
 Runs
 ----
@@ -376,9 +388,9 @@ There are ten cases. ``reset_core`` and ``reset_both`` run a second time at
 the minimum reset length of 8 cycles and another pacing seed, which makes
 twelve runs. Together they must take less than 40 s on the RTL in Verilator.
 The bench check of ``signoff run signoff/sablefish.toml --only
-bench,coverage,mutants`` measured 17.4 s (``rtl_simulation_s``), most of it in
-the sweeps of the five reset runs. ``tb/run_bench.sh`` gave 1.6 to 3.0 s for
-each reset run and 1.3 s for the two full-size tokens of ``workload``. The
+bench,coverage,mutants`` measured 18.3 s (``rtl_simulation_s``), most of it in
+the sweeps of the five reset runs. ``tb/run_bench.sh`` gave 1.6 to 3.4 s for
+each reset run and 0.9 s for the two full-size tokens of ``workload``. The
 token counts below are those of K = 96.
 
 ``+reset_cycles=N`` overrides the reset length of every record. Before its
@@ -466,17 +478,36 @@ leaves asserted in each of the 80 cycles from 3 to 82 after the request. The
 after it in ``reset_apb``, and in each of the 80 cycles from 35 to 114 after it
 in the ``pclk`` pass of ``reset_both``.
 
-The same monitors showed a hazard that no simulation of the RTL can fail on.
-When ``rst_n`` drops the status request before the register file has
-captured it, the register file still sees the request through its
-synchronizer. The core's first send after the release then reloads the
-status holding registers between 0.8 and 10 ns before the ``pclk`` edge that
-captures them in these runs, although the qualified crossing assumes that
-they are stable while the register file sees the request. The
-simulation captures either the old or the new copy, and the send that follows
-the core's configuration capture corrects ``STATUS`` a few ``pclk`` cycles
-later. In silicon the first capture can mix bits of the two copies for those
-cycles.
+The same monitors showed a hazard in the RTL of commit f9ff092. When
+``rst_n`` drops the status request before the register file has captured it,
+the register file still sees the request through its synchronizer. The core's
+first send after the release then reloaded the status holding registers
+between 0.8 and 10 ns before the ``pclk`` edge that captured them, although
+the qualified crossing assumes that they are stable while the register file
+sees the request. The simulation captures either the old or the new copy, and
+no token or ``STATUS`` check fails on it. In silicon the first capture could
+mix bits of the two copies. The core now sends no status for 63 cycles after
+its reset. We built the present bench against that commit's RTL, whose only
+difference is ``sf_config.sv``, and the status copy check failed four runs in
+their APPLY sweep:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - Run
+     - Time
+     - Copy written while
+   * - ``reset_core``, both runs
+     - 2,065.5 ns
+     - stage 1 is 1
+   * - ``reset_both``, both runs
+     - 459.5 ns
+     - stage 2 is 1
+
+The other eight runs passed. On the present RTL all twelve pass, and the
+check sees 3 changes of the copy in ``workload``, 418 in each ``reset_core``
+run and 557 in each ``reset_both`` run.
 
 ``reset_core`` then runs a resend race of 33 steps. Each step pulses
 ``rst_n`` for 8 cycles while the bench writes ``TOPK`` back to back with a new
