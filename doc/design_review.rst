@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before the RTL was written, by
 working concrete cases through it. A second reading of the plan added the cases
-S1 to S6. Each row gives the failing case, its severity, what the
+S1 to S6, and the closure of the layout added C1 to C9. Each row gives the failing case, its severity, what the
 specification now says, and the testbench run or flow run that covers it. The
 runs are the plusargs of the testbench (``+test=NAME``) and the records in
 ``runs/``.
@@ -118,3 +118,82 @@ runs are the plusargs of the testbench (``+test=NAME``) and the records in
        last access enters the port register, and a waiting write beat is held
        at the macros. The sampler overlaps the next token.
      - ``workload`` (``FIGURE cycles_per_token``)
+   * - C1
+     - The scan chains were stitched by location before the tree, so
+       neighbours sat on different branches. With 15 ps of common path given
+       back against 33 ps of skew, most SI pins missed hold, and 8,448 of the
+       11,709 hold cells of the R06 layout served them.
+     - medium
+     - The chains are stitched again after the tree, flops grouped by clock
+       leaf, nearest first, cut into 15 equal chains (Modes, scan and clock
+       gating). SI hold cells fell to 993.
+     - R07, ``make hold-cells``, scan shift simulation
+   * - C2
+     - Each SRAM clock was taken one buffer above the nearest leaf, and three
+       macros were clocked level with or after their port registers at FF.
+       Their 50 ps hold time took about 850 delay cells.
+     - medium
+     - The SRAM clocks come from two buffers above the leaf, every macro 15 to
+       45 ps ahead of its registers.
+     - R07 (e3)
+   * - C3
+     - The ECO timed hold on an extraction annotated in its own session, whose
+       fast corner read the clock about 75 ps short. It mended hold misses
+       that the final reports did not show and missed the real margin.
+     - high
+     - The ECO writes the extraction out and reads it back for each corner,
+       and lifts every endpoint under 8 ps.
+     - R07 (e4), ECO against final report
+   * - C4
+     - Hold at FF was +2.3 ps with no margin in the repairs. In the chip the
+       block is timed flat, where hold inside a block has read 4 to 6 ps
+       worse.
+     - high
+     - Hold repair keeps 7 ps and the ECO 8 ps (Clock tree and hold), and the
+       repair fails its stage beyond 8% of the cells.
+     - R08 sign-off hold figure
+   * - C5
+     - The floorplan derived the core width from the synthesized area on every
+       run, so a netlist change after the freeze moved the outline.
+     - medium
+     - The die and core are settings, frozen with the RTL, and utilization is
+       measured.
+     - ``die_area_um2`` goal in the limits, floorplan check
+   * - C6
+     - A core reset takes the status request down at once, but the register
+       file's synchronizer can still present it for three ``pclk`` edges.
+       The core sent again 8 cycles after the reset and reloaded the status
+       copy while the register file could capture it (0.8 ns apart in the
+       status sweep of ``reset_core``), so a capture could mix two copies.
+     - high
+     - The core sends no status for 63 cycles after its reset ends (Clocks
+       and resets).
+     - bench check of the status copy against the synchronizer, status sweep
+       of the reset runs
+   * - C7
+     - The reset sweep covered each cycle of the configuration handshake but
+       not of the status handshake.
+     - medium
+     - The three reset runs also sweep every cycle of the status handshake,
+       each reset alone and both together.
+     - ``reset_core``, ``reset_apb``, ``reset_both``
+   * - C8
+     - The workload's keys spanned about -196 to +190 units. None saturated,
+       but six insertions of its second token met an equal key, and the
+       narrow range left the key bits' activity untypical for power.
+     - low
+     - The workload's keys span about -1,090 to +1,070 units, below
+       saturation, and the generator fails if one saturates or two of the
+       first K + 1 tie (one insertion still meets an equal key).
+     - ``workload``, power in R08
+   * - C9
+     - The port budgets count from a reference register inside the block's
+       tree, so output paths earn common-path credit from the block's own
+       trunk, which the top's capture clock does not share. Plain numbers
+       give output slack up to 37 ps lower at SS.
+     - medium
+     - The hand-off SDC gives the budgets as plain numbers per mode and
+       corner, and its check allows output slack only to fall, by at most the
+       reference's early-to-late spread. The integration notes tell the top to
+       budget from it.
+     - ``make handoff``

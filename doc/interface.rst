@@ -310,7 +310,9 @@ Status
 
 ``STATUS.CORE_READY`` and ``STATUS.TOKENS`` are copied from the core through a
 handshake and trail the core by a few ``pclk`` cycles. TOKENS counts transfers
-on the ``tok`` port since the last core reset.
+on the ``tok`` port since the last core reset. After a core reset the core
+sends its status no earlier than 63 ``clk`` cycles after the reset ends (see
+the specification, Clocks and resets).
 
 Where requests meet
 -------------------

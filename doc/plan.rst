@@ -335,6 +335,18 @@ crosses back by the same kind of handshake. The request, the acknowledge and
 the core's configuration-wanted level are the only signals that cross, each
 through a ``sf_sync``; data words cross only as qualified holding registers.
 
+A holding register may change only while nothing on the other side can still
+capture it. For the status copy in the core (``status_core_ready`` and
+``status_tokens`` in ``u_config``) this means that it changes only while both
+stages of the register file's request synchronizer and its acknowledge are
+low. A core reset breaks the ordinary guarantee, which is the request staying
+high until the acknowledge returns: the reset takes the request down at once,
+and the synchronizer can present it for up to three more ``pclk`` edges
+(30 ns). The core therefore sends no status in the 63 cycles after its reset
+ends. With the reset's own 8 cycles that keeps the copy stable for at least
+71 ns after the request falls, so a capture of the cut-short request reads the
+old copy whole, and the next send corrects it.
+
 Each domain has its own active-low reset. ``sf_reset`` synchronizes it with
 two flops, then distributes it through two further register stages to the
 leaves that reset the control flops synchronously. All other flops have no
@@ -387,7 +399,7 @@ sequence is cut into 15 chains of 1,097 or 1,098 flops. Each shift step then
 runs between flops of one leaf, except where the chain passes from one leaf to
 the next. Stitched by location alone, neighbours on a chain sat on different
 branches of the tree, and the skew between branches needed a hold cell on most
-SI pins (8,586 of 11,709 hold cells in the layout of run R06). The ``pclk``
+SI pins (8,448 of 11,709 hold cells in the layout of run R06, see run R07). The ``pclk``
 chain keeps its order, since its tree has a skew of a few ps.
 
 Clock gating covers every pipeline stage bank, FIFO entry bank, scale bank,
@@ -407,13 +419,16 @@ The clock enters on the west edge and runs on a trunk of three buffers to the
 middle of the band, where the tree starts. The clock gates are sinks of the
 tree, with subtrees of their own. Each SRAM is hung on the register tree by a
 buffer of its own, fed from the net two buffers above the nearest ungated
-leaf, so that every macro is clocked ahead of its registers and its 50 ps hold
-time costs few delay cells.
+leaf. Where the macro then does not lead the registers that launch into it
+by 10 ps at FF, the buffer is fed from one level higher, at most twice. Every
+macro is thus clocked ahead of its registers, and its 50 ps hold time costs
+few delay cells.
 
 Hold is repaired after the tree and after global routing with a margin of
-7 ps, and the ECO on the extracted wires lifts every endpoint under 6 ps. The
-block is timed flat in the chip, where hold inside a block has read 4 to 6 ps
-worse than the block alone, so the block keeps that much in hand. The repairs
+7 ps, and the ECO on the extracted wires lifts every endpoint under 8 ps,
+because the sign-off has read hold about 1 ps below the flow's final report.
+The block is timed flat in the chip, where hold inside a block has read 4 to
+6 ps worse than the block alone, so the block keeps at least 6 ps in hand. The repairs
 may add at most 8% of the cells each. A larger need points to a fault in the
 tree or the chains, so the stage then fails instead of filling the core.
 

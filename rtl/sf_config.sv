@@ -32,6 +32,7 @@ module sf_config (
   logic        status_ack_sync;
   logic        status_dirty;   // send even if unchanged
   logic        status_send;
+  logic [5:0]  status_wait;    // cycles since reset, up to 63
   logic [15:0] token_count;
 
   // CONFIGURATION CAPTURE
@@ -101,7 +102,18 @@ module sf_config (
     .q   (status_ack_sync)
   );
 
-  assign status_send = !rst && !status_req && !status_ack_sync
+  // A reset can take the request down before the register file has captured it, and its synchronizer
+  // can still present the request for three pclk cycles. No status goes out for 63 cycles after the
+  // reset, so that such a capture reads a stable copy.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      status_wait <= 6'd0;
+    end else if (status_wait != 6'd63) begin
+      status_wait <= status_wait + 6'd1;
+    end
+  end
+
+  assign status_send = !rst && !status_req && !status_ack_sync && status_wait == 6'd63
                        && (status_dirty || status_core_ready != cfg_ready || status_tokens != token_count);
 
   always_ff @(posedge clk) begin
