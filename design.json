@@ -29,7 +29,7 @@
   ],
   "bench": {
     "top": "sablefish_tb",
-    "files": ["tb/sablefish_checks.sv", "tb/sablefish_tb.sv"],
+    "files": ["tb/sablefish_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 20,

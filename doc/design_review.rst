@@ -168,8 +168,8 @@ runs are the plusargs of the testbench (``+test=NAME``) and the records in
      - high
      - The core sends no status for 63 cycles after its reset ends (Clocks
        and resets).
-     - bench check of the status copy against the synchronizer, status sweep
-       of the reset runs
+     - status copy check (``tests/crossing``), status sweep of the reset
+       runs
    * - C7
      - The reset sweep covered each cycle of the configuration handshake but
        not of the status handshake.

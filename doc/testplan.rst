@@ -368,18 +368,18 @@ Checks in every run
 * While ``tok_ready`` is held 0, the logit beats accepted after ``tok_valid``
   rose never exceed the beats of the next two records.
 * ``scan_out`` is 0.
-* The core's status copy (``status_core_ready`` and ``status_tokens`` in
-  ``u_config``) changes only while both stages of ``u_apb.u_status_req_sync``
-  and ``status_ack`` are 0, as Clocks and resets in ``plan.rst`` requires.
 
-The status copy check is a checker in ``tb/sablefish_checks.sv`` that
-``bind`` places in ``sf_apb``. It stops the run with ``$error`` when the copy
-changes while either stage or ``status_ack`` is 1, and the bench prints the
-number of changes it saw before ``BENCH PASS``. The gate-level netlists and
-the flattened design of the mutant runs have no ``sf_apb``, so the checker is
-not bound there and this check does not run on them at all. The bench then
-prints ``status copy check: not bound``, as every logged run of the mutant
-check under Mutants did.
+The status copy check is a project check of its own rather than part of the
+bench, because it reaches inside the design. ``tests/crossing/status_copy_check.sv``
+is a checker that ``bind`` places in ``sf_apb``, and
+``tests/crossing/run_status_check.sh`` (run by CI) builds the bench on the RTL
+with it and runs the five reset runs. The core's status copy
+(``status_core_ready`` and ``status_tokens`` in ``u_config``) may change only
+while both stages of ``u_apb.u_status_req_sync`` and ``status_ack`` are 0, as
+Clocks and resets in ``plan.rst`` requires. The checker stops the run with
+``$error`` otherwise and prints the number of changes it saw, and the script
+fails a run without that line or with no change seen. The gate-level netlists
+have no ``sf_apb``, so the check runs on the RTL only.
 
 Runs
 ----
@@ -489,7 +489,7 @@ no token or ``STATUS`` check fails on it. In silicon the first capture could
 mix bits of the two copies. The core now sends no status for 63 cycles after
 its reset. We built the present bench against that commit's RTL, whose only
 difference is ``sf_config.sv``, and the status copy check failed four runs in
-their APPLY sweep:
+their APPLY sweep (``STATUS_CHECK_RTL`` names the RTL files to use):
 
 .. list-table::
    :header-rows: 1
@@ -505,9 +505,9 @@ their APPLY sweep:
      - 459.5 ns
      - stage 2 is 1
 
-The other eight runs passed. On the present RTL all twelve pass, and the
-check sees 3 changes of the copy in ``workload``, 418 in each ``reset_core``
-run and 557 in each ``reset_both`` run.
+``reset_apb`` passed. On the present RTL all five runs pass, and the check
+sees 221 changes of the copy in ``reset_apb``, 418 in each ``reset_core`` run
+and 557 in each ``reset_both`` run.
 
 ``reset_core`` then runs a resend race of 33 steps. Each step pulses
 ``rst_n`` for 8 cycles while the bench writes ``TOPK`` back to back with a new

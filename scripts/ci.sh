@@ -26,6 +26,8 @@ step cases python3 model/gen_cases.py --check
 # FUNCTION
 step function signoff run signoff/sablefish.toml --only lock,design,bench,coverage,mutants -j "$jobs"
 
+step status-copy tests/crossing/run_status_check.sh
+
 # FLOW THROUGH GLOBAL PLACEMENT
 step place make place NUM_CORES="$jobs"
 step equivalence make equivalence NUM_CORES="$jobs"

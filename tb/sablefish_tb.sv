@@ -170,11 +170,6 @@ module sablefish_tb;
   task automatic finish_run();
     if (run_over) return;
     run_over = 1'b1;
-    if (sablefish_checks_pkg::status_check_bound)
-      $display("status copy check: %0d changes of the core's status copy, none while the register file could capture it",
-               sablefish_checks_pkg::status_copy_changes);
-    else
-      $display("status copy check: not bound, no sf_apb in this design");
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -1,14 +1,7 @@
-package sablefish_checks_pkg;
-
-  bit status_check_bound = 1'b0;
-  int status_copy_changes = 0;
-
-endpackage
-
 // STATUS COPY STABILITY
-// Bound into sf_apb, whose status inputs are the core's holding registers themselves. The copy is
-// written only on clk edges and the bench keeps pclk off the clk grid, so the request stages and
-// the acknowledge read here are those of the clk edge that changed the copy.
+// sf_apb's status inputs are the core's holding registers themselves. The copy is written only on
+// clk edges and the bench keeps pclk off the clk grid, so the request stages and the acknowledge
+// read here are those of the clk edge that changed the copy.
 module sablefish_status_check (
   input logic        status_core_ready,
   input logic [15:0] status_tokens,
@@ -16,16 +9,14 @@ module sablefish_status_check (
   input logic        request_stage2,
   input logic        status_ack
 );
-  import sablefish_checks_pkg::*;
 
   logic [16:0] copy_seen;
-
-  initial status_check_bound = 1'b1;
+  int          changes = 0;
 
   // The simulator wakes this block at time 0 for the initial values, which is no change.
   always @(status_core_ready or status_tokens) begin
     if ($realtime > 0 && {status_core_ready, status_tokens} != copy_seen) begin
-      status_copy_changes++;
+      changes++;
       if (request_stage1 || request_stage2 || status_ack)
         $error("status copy changed to CORE_READY %b TOKENS %0d at %0.3f ns while the register file can capture it (stage1 %b, stage2 %b, status_ack %b)",
                status_core_ready, status_tokens, $realtime / 1ns, request_stage1, request_stage2, status_ack);
@@ -33,9 +24,10 @@ module sablefish_status_check (
     copy_seen = {status_core_ready, status_tokens};
   end
 
+  final $display("status copy check: %0d changes of the core's status copy", changes);
+
 endmodule
 
-// Netlists have no sf_apb, so the check is not bound there.
 bind sf_apb sablefish_status_check u_status_check (
   .status_core_ready (status_core_ready),
   .status_tokens     (status_tokens),
