@@ -434,8 +434,8 @@ tree or the chains, so the stage then fails instead of filling the core.
 
 Most delay cells that remain serve two kinds of path (run R07):
 
-* Port inputs. The port registers are clocked within 6 ps of the budgets'
-  reference register at FF. The input's minimum delay of 0 counts from that
+* Port inputs. The port registers are clocked within 11 ps of the budgets'
+  reference register at FF, 5 ps later on average. The input's minimum delay of 0 counts from that
   reference, which shares no clock path with the port register, so the 5%
   derate on about 210 ps of latency, the 10 ps hold uncertainty and the flop's
   hold time exceed the port buffer's delay by about 20 ps, and each input

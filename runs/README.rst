@@ -82,4 +82,75 @@ the diagnosis and what followed.
      - 0 (deck: 136)
      - 72,923
      - R04
-
+   * - R05 sign-off
+     - sign-off, FAIL
+     - +50.5
+     - 0
+     - +1.1
+     - 0
+     - 0
+     - 71,512
+     - R05
+   * - R06 sign-off
+     - sign-off, PASS
+     - +50.2
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - 71,512
+     - R06
+   * - e1 chains by leaf
+     - global route
+     - +38.8
+     - 0
+     - +6.2
+     - 0
+     - \-
+     - 65,003
+     - R07
+   * - e2 max skew 15
+     - global route
+     - +30.6
+     - 0
+     - +8.1
+     - 0
+     - \-
+     - 66,397
+     - R07
+   * - e3 SRAM clocks up
+     - global route
+     - +39.3
+     - 0
+     - +6.2
+     - 0
+     - \-
+     - 64,501
+     - R07
+   * - e4 hold margin 8
+     - final
+     - +44.7
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 65,333
+     - R07
+   * - e5 margins 7 and 6
+     - final; sign-off, partial
+     - +44.1 (sign-off +52.3)
+     - 0
+     - +8.0 (sign-off +7.1)
+     - 0
+     - 0
+     - 65,241
+     - R07
+   * - current, SRAM lead
+     - final
+     - +30.5
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 65,154
+     - R07, R08

@@ -42,46 +42,66 @@ runs:
   the extraction out and reads it back per corner, and then agrees with the
   final reports to 0.1 ps. R06's 376 ECO cells had been aimed at that wrong
   view.
-* e5: repair margin 7 ps, ECO margin 6 ps, repair budget 8% a call. This is
-  the layout that went on to sign-off.
+* e5: repair margin 7 ps, ECO margin 6 ps, repair budget 8% a call.
+* current: the RTL change of the status crossing (review row C6) gave a new
+  netlist and placement. At two levels the outer macro of each group, 80 um
+  from its leaf, was clocked level with its registers again, and the SRAM
+  class rose from 258 to 884. The clock tree stage now measures each macro
+  against the registers that launch into it and moves its buffer up the tree
+  until it leads by 10 ps at FF (four moves in this layout), which brought the
+  class to 309. The ECO aims at 8 ps, since the sign-off read hold about 1 ps
+  below the flow on e5, and added 7 cells. This is the layout of the sign-off
+  run R08.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Figure
      - R06 layout
      - e5
+     - current
    * - Hold cells: SI / SRAM / port input / functional
      - 8,448 / 708 / 851 / 1,702
      - 993 / 258 / 1,066 / 2,931
+     - 838 / 309 / 859 / 3,402
    * - Hold cells in all
      - 11,709
      - 5,249
+     - 5,408
    * - Cells placed / after the tree / final
      - 58,467 / 69,084 / 71,512
      - 58,467 / 63,242 / 65,241
+     - 58,645 / 63,127 / 65,154
    * - Utilization after the ECO
      - 60.9%
      - 59.5%
+     - 59.6%
    * - ECO cells
      - 376
      - 0
+     - 7
    * - Setup at SS, flow / sign-off
      - +43.1 / +50.2 ps
      - +44.1 / +52.3 ps
+     - +30.5 ps / see R08
    * - Hold at FF, flow / sign-off
      - +2.6 / +2.3 ps
      - +8.0 / +7.1 ps
+     - +8.3 ps / see R08
    * - Power, workload of R06
      - 54.08 mW
      - 54.05 mW
+     - see R08 (new workload)
    * - IR drop VDD / VSS
      - 1.81% / 1.16%
      - 1.83% / 1.16%
+     - see R08
 
 The e5 sign-off figures come from a partial run (slack, clocks, electrical,
-power, ir) on that database, all passed. The power is an estimate, since the
+power, ir) on that database, all passed. The current layout's worst setup
+path runs from the ``wr_extra`` input to ``u_writer.pin``, whose hold cells
+for the port's minimum delay also lie on its longest path. The power is an estimate, since the
 SRAMs' share rests on 3 mW a macro and a typical-only view, and it still uses
 the workload stimulus of R06. Cells are those of the flow's summary, taps and
 fill aside.
@@ -89,7 +109,7 @@ fill aside.
 The classes that remain have causes that the tree cannot remove:
 
 * Port inputs (about two cells an input). The port registers are clocked
-  within 6 ps of the budgets' reference register at FF (``make hold-cells``
+  within 11 ps of the budgets' reference register at FF (``make hold-cells``
   lists them by interface). The minimum input delay of 0 counts from that
   reference, which shares no clock path with the port register, so the 5%
   derates on about 210 ps of latency, the 10 ps uncertainty and the hold time
