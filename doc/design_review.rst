@@ -190,7 +190,7 @@ runs are the plusargs of the testbench (``+test=NAME``) and the records in
      - The port budgets count from a reference register inside the block's
        tree, so output paths earn common-path credit from the block's own
        trunk, which the top's capture clock does not share. Plain numbers
-       give output slack up to 37 ps lower at SS.
+       give output slack up to 44 ps lower at SS.
      - medium
      - The hand-off SDC gives the budgets as plain numbers per mode and
        corner, and its check allows output slack only to fall, by at most the

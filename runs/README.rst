@@ -154,3 +154,21 @@ the diagnosis and what followed.
      - 0
      - 65,154
      - R07, R08
+   * - R08 sign-off
+     - sign-off, FAIL (design)
+     - +35.5
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 65,154
+     - R08
+   * - R09 sign-off
+     - sign-off, PASS
+     - +35.5
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 65,154
+     - R08
