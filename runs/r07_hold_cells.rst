@@ -121,5 +121,10 @@ The classes that remain have causes that the tree cannot remove:
   part and the 10 ps uncertainty exceed clock-to-output plus one gate.
 * SI pins where a chain passes from one leaf to the next.
 
+The budget of 8% a repair was seen to fail a regression: with
+``HOLD_BUFFER_PERCENT`` = 1 on the placed database of R09, the repair after
+the tree stopped at its budget of 609 delay cells, with 1,625 endpoints to
+mend, and the clock tree stage failed.
+
 Not tried: useful skew on single leaves, and an order of the leaf groups that
 keeps consecutive groups under one parent buffer.
