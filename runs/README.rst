@@ -172,3 +172,12 @@ the diagnosis and what followed.
      - 0
      - 65,154
      - R08
+   * - R10 release
+     - sign-off, release, PASS
+     - +35.5
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 65,154
+     - R10
