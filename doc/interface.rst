@@ -3,7 +3,7 @@ Sablefish-SMP interface
 
 This note specifies what is seen at the ports and registers of ``sablefish``.
 It is written so that a testbench can be built from it and from the number
-formats in the specification (``plan.rst``). Every rule that a test needs is
+formats in the specification. Every rule that a test needs is
 given once, here or there.
 
 Ports

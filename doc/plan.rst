@@ -6,7 +6,7 @@ it takes the base logits from the head matrix engine, corrects every logit with
 a rank-8 adapter term, keeps the running top K of the corrected keys without
 storing the logit vector, and draws one token from those K with temperature. It
 is one flat block, ``sablefish``, in ASAP7, clocked at 1.0 GHz. The ports and
-registers are specified in ``interface.rst``; this note gives the arithmetic,
+registers are specified in the interface specification; this note gives the arithmetic,
 the structure, the clocking and the floorplan.
 
 Data flow
@@ -380,7 +380,7 @@ A reset held for 8 cycles covers this with three cycles of margin, and clears
 every pipeline stage, FIFO pointer and handshake of the domain. After the pin
 rises, the leaves release four cycles later; the ports of the APB domain open
 one cycle after that, and those of the core once the configuration has been
-applied (see ``interface.rst``).
+applied (see the interface specification, Resets).
 
 Modes, scan and clock gating
 ----------------------------

@@ -3,11 +3,11 @@ Sablefish-SMP verification plan
 
 We check ``sablefish`` at its ports against the reference model in
 ``model/sablefish_model.py``. The model implements the number formats of
-``plan.rst`` and the configuration rules of ``interface.rst``, and
+the specification and the configuration rules of the interface specification, and
 ``model/gen_cases.py`` uses it to write one set of case files for every
 testbench run into ``tests/cases/``. The testbench drives the ports from a
 case, compares every token on the ``tok`` port with the expected index and
-checks the port rules of ``interface.rst`` with assertions. The bench reads
+checks the port rules of the interface specification with assertions. The bench reads
 its cases with ``$readmemh`` only and writes no files.
 
 Stimulus generator
@@ -376,7 +376,7 @@ is a checker that ``bind`` places in ``sf_apb``, and
 with it and runs the five reset runs. The core's status copy
 (``status_core_ready`` and ``status_tokens`` in ``u_config``) may change only
 while both stages of ``u_apb.u_status_req_sync`` and ``status_ack`` are 0, as
-Clocks and resets in ``plan.rst`` requires. The checker stops the run with
+the specification requires (Clocks and resets). The checker stops the run with
 ``$error`` otherwise and prints the number of changes it saw, and the script
 fails a run without that line or with no change seen. The gate-level netlists
 have no ``sf_apb``, so the check runs on the RTL only.
@@ -514,7 +514,7 @@ and 557 in each ``reset_both`` run.
 value each time, so the transfer that answers the core's request starts in
 the access phase of a write that still completes with ``pslverr`` = 0. The
 bench takes that transfer to copy the registers as they were before this
-write, a point that ``interface.rst`` does not spell out: the first refused
+write, a point that the interface specification does not spell out: the first refused
 write marks the transfer, and the accepted write just before it is not in the
 copy. A second pulse of 40 cycles falls 4 to 36 cycles after the first rises,
 so in some steps the core is in reset while the request is up and captures
