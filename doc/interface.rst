@@ -6,6 +6,11 @@ It is written so that a testbench can be built from it and from the number
 formats in the specification. Every rule that a test needs is
 given once, here or there.
 
+It describes release 1.1. Release 1.1 differs from release 1.0 in two
+registers only, marked "1.1" below: ``STATUS[2]`` SATURATED is new, and
+``ID[15:8]`` reads 0x02 (0x01 in release 1.0). Ports, pins, clocks, timing and
+throughput are the same in both releases.
+
 Ports
 -----
 
@@ -232,8 +237,9 @@ limits in the table apply to the copy that is sent to the core.
    * - 0x000
      - ``ID``
      - R
-     - ``0x5346_01KK``
-     - ``[31:16]`` 0x5346, ``[15:8]`` 0x01, ``[7:0]`` sorter depth K
+     - ``0x5346_02KK``
+     - ``[31:16]`` 0x5346, ``[15:8]`` revision, 0x02 (1.1; 0x01 in
+       release 1.0), ``[7:0]`` sorter depth K
    * - 0x004
      - ``CTRL``
      - W
@@ -244,8 +250,8 @@ limits in the table apply to the copy that is sent to the core.
      - ``STATUS``
      - R
      - 0
-     - ``[0]`` PENDING, ``[1]`` CORE_READY, ``[31:16]`` TOKENS, the number
-       of tokens emitted modulo 65,536
+     - ``[0]`` PENDING, ``[1]`` CORE_READY, ``[2]`` SATURATED (1.1),
+       ``[31:16]`` TOKENS, the number of tokens emitted modulo 65,536
    * - 0x010
      - ``VOCAB``
      - RW
@@ -308,11 +314,29 @@ change of temperature or top_k alone does not restart it.
 Status
 ~~~~~~
 
-``STATUS.CORE_READY`` and ``STATUS.TOKENS`` are copied from the core through a
-handshake and trail the core by a few ``pclk`` cycles. TOKENS counts transfers
-on the ``tok`` port since the last core reset. After a core reset the core
-sends its status no earlier than 63 ``clk`` cycles after the reset ends (see
-the specification, Clocks and resets).
+``STATUS.CORE_READY``, ``STATUS.TOKENS`` and ``STATUS.SATURATED`` are copied
+from the core through a handshake and trail the core by a few ``pclk``
+cycles. TOKENS counts transfers on the ``tok`` port since the last core reset.
+After a core reset the core sends its status no earlier than 63 ``clk`` cycles
+after the reset ends (see the specification, Clocks and resets).
+
+SATURATED (1.1) describes the most recently emitted token, and travels in the
+same copy as TOKENS, so one read gives TOKENS and SATURATED of the same token.
+It is 1 when at least one of that token's survivors has a key at either bound
+of the key range, 2\ :sup:`23` - 1 or -2\ :sup:`23`, whatever the
+temperature. The survivors are e\ :sub:`0` to e\ :sub:`n-1` of the
+specification's Sampler section: the top_k entries that the sorter holds when
+the token's sampling starts, or all of its valid entries when there are fewer.
+An entry that the filter or the sorter dropped never counts, and a key that
+reaches a bound counts whether or not a clamp put it there. Keys at a bound
+are ordered among themselves by index alone, so software can use the flag to
+find the tokens whose draw may rest on that order.
+
+Both resets clear SATURATED with the rest of STATUS as follows. After
+``presetn`` it reads 0 with TOKENS. A core reset clears the core's flag, but
+the register file keeps the last copy through it: a read during or just after
+a core reset returns the old TOKENS and SATURATED together, and the first copy
+that the core sends after the reset (the one with TOKENS 0) has SATURATED 0.
 
 Where requests meet
 -------------------
