@@ -15,3 +15,6 @@ EQUIV_COMMAND = tools/eqcheck.sh
 
 # SCAN SHIFT SIMULATION: poppy on the netlist with the kit's cell models, timing off
 SCAN_SIM_COMMAND = poppy sim --timescale 1ns/1ps -nospecify --threads 1 --build-threads 3 --top scan_shift_tb
+
+# ECO PATCH LOGIC: gatesyn on the patch alone, timed against its SDC
+PATCH_SYNTH_COMMAND = gatesyn tools/eco_patch.tcl
