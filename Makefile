@@ -3,6 +3,8 @@ include tools/tools.mk
 
 RUN ?= current
 RUN_DIR := $(CURDIR)/build/flow/$(RUN)
+# The ECO run (flow/eco1.mk) has its final stage take the ECO's database.
+FINAL_DEPENDS := $(if $(filter eco1,$(RUN)),eco1-layout,eco)
 STAGE := python3 scripts/stage.py
 export QT_QPA_PLATFORM = offscreen
 
@@ -175,7 +177,7 @@ FINAL_ENV := env FINAL_DB=$(FINAL_DB) FINAL_SPEF_STEM=$(FINAL_DIR)/$(DESIGN_NAME
 finish: gds
 	@cat $(FINAL_DIR)/timing_func.txt $(FINAL_DIR)/timing_shift.txt
 
-final-db: eco
+final-db: $(FINAL_DEPENDS)
 	@mkdir -p $(FINAL_DIR)
 	$(STAGE) --name final --stamp $(FINAL_DIR)/.stamp --log $(FINAL_DIR)/final.log \
 	  --inputs $(ECO_DB) $(SDC_FILE) constraints/func.sdc constraints/shift.sdc flow/finish.tcl flow/report_final.tcl \
@@ -316,3 +318,4 @@ test-own-checks:
 ci:
 	scripts/ci.sh
 include flow/handoff.mk
+include flow/eco1.mk

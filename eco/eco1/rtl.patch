@@ -166,7 +166,7 @@ diff -ruN a/rtl/sf_config.sv b/rtl/sf_config.sv
  
 diff -ruN a/rtl/sf_sampler.sv b/rtl/sf_sampler.sv
 --- a/rtl/sf_sampler.sv	2026-12-23 18:31:41.465674286 +0000
-+++ b/rtl/sf_sampler.sv	2026-12-23 18:32:02.419264669 +0000
++++ b/rtl/sf_sampler.sv	2026-12-23 18:49:43.095915910 +0000
 @@ -18,6 +18,7 @@
    output logic                tok_valid,
    input  logic                tok_ready,
@@ -193,9 +193,9 @@ diff -ruN a/rtl/sf_sampler.sv b/rtl/sf_sampler.sv
 +  // SATURATION FLAG (release 1.1)
 +  // The flag is 1 when a survivor (e0 to e(n-1)) has a key at either bound of the key range.
 +  // Entries are in rank order, so a survivor at the upper bound is e0 and one at the lower bound is
-+  // e(n-1). A weight pass issues exactly the survivors, and the pass flag collects them; the PICK
-+  // pass issues the same entries again. A greedy token has no pass: its issue pointer rests on
-+  // e(n-1) from the SIZE step on, and e0 is compared directly.
++  // e(n-1). A weight pass issues exactly the survivors, and the pass flag collects their keys from
++  // the first pipeline stage; the PICK pass issues the same entries again. A greedy token has no
++  // pass: its issue pointer rests on e(n-1) from the SIZE step on, and e0 is compared directly.
 +  localparam logic [23:0] KEY_HIGH = 24'h7FFFFF;
 +  localparam logic [23:0] KEY_LOW = 24'h800000;
 +
@@ -206,7 +206,7 @@ diff -ruN a/rtl/sf_sampler.sv b/rtl/sf_sampler.sv
 +  always_ff @(posedge clk) begin
 +    if (phase_q == SIZE) begin
 +      saturated_pass_q <= 1'b0;
-+    end else if (issuing_q && (issued_key == KEY_HIGH || issued_key == KEY_LOW)) begin
++    end else if (stage_valid_q[1] && (key_1_q == KEY_HIGH || key_1_q == KEY_LOW)) begin
 +      saturated_pass_q <= 1'b1;
 +    end
 +  end
