@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before the RTL was written, by
 working concrete cases through it. A second reading of the plan added the cases
-S1 to S6, and the closure of the layout added C1 to C9. Each row gives the failing case, its severity, what the
+S1 to S6, the closure of the layout added C1 to C9, and the review of the
+release 1.1 change request (ECO 1) added E1 to E5 and the rows after them. Each row gives the failing case, its severity, what the
 specification now says, and the testbench run or flow run that covers it. The
 runs are the plusargs of the testbench (``+test=NAME``) and the records in
 ``runs/``.
@@ -197,3 +198,51 @@ runs are the plusargs of the testbench (``+test=NAME``) and the records in
        reference's early-to-late spread. The integration notes tell the top to
        budget from it.
      - ``make handoff``
+   * - E1
+     - "SATURATED reads 0 after a core reset" cannot be built: only the
+       request, the acknowledge and the wanted level cross, and the register
+       file keeps the last status copy through a core reset, so a read during
+       the reset returns the old TOKENS and flag.
+     - high
+     - The flag reads 0 from the first copy that the core sends after the
+       reset (the one with TOKENS 0) and keeps the last copy until then, as
+       TOKENS does (interface note, Status).
+     - reset runs of the 1.1 bench: STATUS read during and after a core
+       reset, old pair, then (0, 0)
+   * - E2
+     - Resetting the core's new holding bit would bring back C6: a capture of
+       a request that the reset cut short would read the old TOKENS with a
+       flag of 0, a pair that belongs to no token.
+     - high
+     - ``u_config.status_saturated`` has no reset and loads only with the
+       status send; the flag of the last token (``saturated_last``) is the
+       bit that resets. The ECO configuration lists the holding bit with the
+       qualified status crossing.
+     - 1.1 status copy check (``tests/crossing``, patched), in CI and in
+       ``make signoff``; crossings check of ``sablefish_eco1``
+   * - E3
+     - A flag over all V + E keys does not serve its use: a NaN logit
+       filtered to last place sets it, an infinite logit pulled off the bound
+       by a negative correction and chosen by the draw does not, and a key
+       can reach a bound with no clamp.
+     - high
+     - The flag is defined over the survivors e\ :sub:`0` to
+       e\ :sub:`n-1`, at every temperature (interface note, Status; Sampler
+       in the specification).
+     - directed tokens of the 1.1 bench (test plan, Release 1.1)
+   * - E4
+     - Chains within one of each other cannot hold when five or more new clk
+       flops join one nearest chain.
+     - medium
+     - Each new clk flop joins the nearest chain of those at the shortest
+       length, and the pclk flop the pclk chain (ECO 1 in the plan).
+     - scan shift through every chain of the ECO netlist
+       (``make own-checks-eco1``)
+   * - E5
+     - A goal set at the synthesized difference fails on the buffers and hold
+       cells that the ECO must add.
+     - medium
+     - The goals stay at the ceilings of the change request (400 added, 50
+       removed, 0 moved, 1,000 nets), and the plan estimates each figure from
+       its parts.
+     - run record of the ECO runs, estimate against measured figures

@@ -171,6 +171,16 @@ the token's ``TEMP`` value.
   w\ :sub:`0` + ... + w\ :sub:`i` exceeds u. Because w\ :sub:`0` = 32768 and
   u < S, such an entry exists.
 
+Release 1.1 adds the token's saturation flag (``STATUS.SATURATED`` in the
+interface note). It is 1 when some k\ :sub:`i` with i < n is 2\ :sup:`23` - 1
+or -2\ :sup:`23`, at every c, c = 0 included. Because the entries are in rank
+order, a survivor at the upper bound is e\ :sub:`0` and one at the lower bound
+is e\ :sub:`n-1`. The sampler collects the flag from the keys of the weight
+pass as they leave its first stage. A greedy token has no pass, so its SIZE
+step sets the issue pointer to n - 1 and the flag is taken from the issued key
+and from e\ :sub:`0` when the token is loaded. The flag is loaded with the
+token, copied into the core's status at ``tok`` transfer, and sent with TOKENS.
+
 Generator
 ~~~~~~~~~
 
@@ -578,3 +588,98 @@ from the four ``full_q`` registers of ``u_fifo0`` to ``u_fifo3`` and from the
 candidate register of ``u_sorter``, with setup and hold slack. No exception
 covers these nets. The registers are found by these names, which the RTL
 keeps.
+
+ECO 1 (release 1.1)
+-------------------
+
+Release 1.1 is release 1.0 with the saturation flag and ID revision 2. The
+RTL, model and test changes are patches in ``eco/eco1/``, applied to a copy
+under ``build/eco1/src``, and the layout is the release 1.0 final database
+changed by ``flow/eco1.tcl``. Release 1.0's files stay as they are, and
+``make`` still rebuilds and signs off the 1.0 database.
+
+Patch logic
+~~~~~~~~~~~
+
+The logic that the change adds is written as its own module
+(``eco/eco1/patch_logic.sv``) between nets of the 1.0 netlist: QN outputs of
+1.0 flops, the present D nets of the flops whose next state changes
+(``issue_q``, ``prdata[2]``, ``prdata[8]``, ``prdata[9]``), and ports. It is
+synthesized alone, against ``eco/eco1/patch_logic.sdc``, which gives the
+arrival of each tapped net in the 1.0 layout. The issue multiplexer of the
+sampler ends about 800 ps after the clock edge, and the greedy flag must be
+taken from it in the same cycle, so the patch is synthesized for speed. The
+five new registers are ``u_sampler.saturated_pass_q``,
+``u_sampler.tok_saturated_q``, ``u_config.saturated_last``,
+``u_config.status_saturated`` and ``u_apb.saturated``.
+
+The status send and the status capture are taken from the 1.0 registers
+rather than from their logic: the send is the cycle in which the D input of
+``status_req`` is 1 while the register is 0, and the capture likewise from
+``status_ack``. Both follow from the RTL of those registers, and the
+equivalence check proves the next states.
+
+What the script does
+~~~~~~~~~~~~~~~~~~~~
+
+* Finds every object by query: registers by their RTL name, nets by the pin
+  of the register or the port that they serve. A name that matches nothing
+  stops the script.
+* Makes the new registers as scan flops on the clock leaf net and scan-enable
+  net of a 1.0 register of the same clock (``tok_index_q[0]`` for the token's
+  flag, which must share its gated clock), and the patch cells between the
+  tapped nets.
+* Places each new cell at its nets' centre of gravity and then into the
+  nearest run of fill that is wide enough. Only the fill under a new cell is
+  taken out, and the rest of each gap is filled again at the end.
+* Stitches each new clk flop into the nearest clk chain of those at the
+  shortest length, ahead of the member where it adds least wire, and the pclk
+  flop into the pclk chain. The new flop takes over the member's SI net, with
+  any hold cells on it.
+* Takes the wires off every net of a new cell and routes those nets again,
+  with the router loading all other wires as they stand.
+* Extracts, reads the parasitics back per corner, and mends hold only at the
+  ends of new paths, with delay cells placed like the patch.
+* Checks that every 1.0 cell keeps its master and place, and fails on a
+  moved, removed or resized cell, a DRC marker, a wiring fault, a limit
+  violation or a setup miss.
+
+It may not touch any 1.0 cell other than fill, any port, pin or the outline,
+or the clock tree's cells. The sign-off configuration ``sablefish_eco1``
+checks this with its frozen check against the 1.0 final DEF.
+
+Estimate of the ECO figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures are estimated from their parts. The goals stay at the change
+request's ceilings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 15 15
+
+   * - Figure
+     - Parts
+     - Estimate
+     - Goal
+   * - cells_added
+     - patch logic synthesized for area 69 (for speed about 90), 5 registers,
+       buffers on new long nets 0 to 5 (the new nets stay within their
+       units), about three hold cells for each new flop where it joins a
+       chain or a path from another leaf, 15
+     - 110 to 115
+     - at most 400
+   * - cells_removed
+     - none: the change adds logic and makes none dead; fill aside
+     - 0
+     - at most 50
+   * - cells_moved
+     - none
+     - 0
+     - 0
+   * - nets_rerouted
+     - tapped nets about 140, new nets of the patch about 100, chain nets 5,
+       clock leaf and scan-enable nets 10, hold-cell nets about 30, and nets
+       that the router moves to make way
+     - 280 to 350
+     - at most 1,000
