@@ -229,11 +229,14 @@ RELEASE ?=
 RECORD ?=
 SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
 
+# Release 1.0 is signed off first, then the ECO of release 1.1 is built from its database and
+# signed off with its own configuration (flow/eco1.mk); both must pass.
 signoff: gds
 	@rm -f $(SIGNOFF_STATUS)
-	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS) || echo $$? > $(SIGNOFF_STATUS)
-	$(if $(strip $(OWN_CHECKS)),$(MAKE) --no-print-directory $(OWN_CHECKS))
-	@if [ -e $(SIGNOFF_STATUS) ]; then echo "signoff failed with exit code $$(cat $(SIGNOFF_STATUS))" >&2; exit 1; fi
+	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS) || echo "release 1.0 sign-off, exit $$?" >> $(SIGNOFF_STATUS)
+	$(if $(strip $(OWN_CHECKS)),$(MAKE) --no-print-directory $(OWN_CHECKS) || echo "release 1.0 own checks" >> $(SIGNOFF_STATUS))
+	$(MAKE) --no-print-directory signoff-eco1 || echo "release 1.1 (ECO 1)" >> $(SIGNOFF_STATUS)
+	@if [ -e $(SIGNOFF_STATUS) ]; then echo "signoff failed:" >&2; cat $(SIGNOFF_STATUS) >&2; exit 1; fi
 
 own-checks:
 	$(if $(strip $(OWN_CHECKS)),$(MAKE) --no-print-directory $(OWN_CHECKS),@echo "no own checks are named in OWN_CHECKS")

@@ -46,12 +46,17 @@ proc pin_net {inst pin} {
   $iterm getNet
 }
 
+# An input port reaches the logic through its port buffer, so the patch takes the buffer's output.
 proc port_net {name} {
   set bterm [$::block findBTerm $name]
   if {$bterm eq "NULL"} {
     error "port $name is not in the start layout"
   }
-  $bterm getNet
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBuffer]} {
+    error "port $name has no port buffer"
+  }
+  pin_net [[lindex $loads 0] getInst] Y
 }
 
 # PATCH INPUTS

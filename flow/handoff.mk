@@ -23,8 +23,16 @@ HANDOFF_CORNER_LIBS = $$(case $$corner in (slow) echo '$(LIB_FILES)';; (fast) ec
         handoff-views
 .NOTPARALLEL: handoff
 
+# The views are those of release 1.1 (the ECO run) unless HANDOFF_RUN names another run, such as
+# current for release 1.0.
+HANDOFF_RUN ?= eco1
+ifeq ($(RUN),$(HANDOFF_RUN))
 handoff: handoff-start handoff-sdc handoff-sdc-check handoff-liberty handoff-abstract handoff-copy handoff-reports \
   handoff-views
+else
+handoff:
+	$(MAKE) --no-print-directory handoff RUN=$(HANDOFF_RUN)
+endif
 
 # The old views go first, so that a view that is not written again cannot pass for a new one.
 handoff-start:

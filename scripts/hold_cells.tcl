@@ -3,7 +3,7 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 proc is_hold {inst} {
-  regexp {^(hold[0-9]+|eco_hold_[0-9_]+)$} [$inst getName]
+  regexp {^(hold[0-9]+|eco_hold_[0-9_]+|eco1_hold_[0-9]+)$} [$inst getName]
 }
 
 # CLASSES
@@ -73,7 +73,7 @@ proc escaped {name} {
 set report [open $::env(HOLD_REPORT) w]
 puts $report "design      $::env(TIMING_DB)"
 puts $report "parasitics  $parasitics"
-puts $report "hold cells  $total, found by name (holdN, eco_hold_N_N), each in the class of the worst hold path through it at FF"
+puts $report "hold cells  $total, found by name (holdN, eco_hold_N_N, eco1_hold_N), each in the class of the worst hold path through it at FF"
 puts $report "slack       worst hold slack in ps at the class's endpoints, with scan_en free (SI pins time as in shift, D pins as in func)"
 puts $report ""
 puts $report [format "%-12s %-6s %6s %6s %9s %9s  %s" class mode cells ends hold_SS hold_FF example]

@@ -14,8 +14,7 @@ gds = "build/flow/eco1/final/sablefish.gds"
 [frozen]
 start = "build/flow/current/final/sablefish.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER*"]
-reason = "fill cells are taken out only at the sites where the ECO's new cells go, and the rest of each such gap is filled again"
+reason = "release 1.1 changes two registers by a functional ECO on the routed release 1.0 database; fill is taken out only where new cells go"
 
 # ECO 1 TARGETS
 [[goal]]
@@ -46,7 +45,7 @@ sdc = ["constraints/shift.sdc"]
 name = "fakeram_256x128"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,case_dir=cases"
 mode = "func"
 
 # Functional ports keep their budgets in the shift mode, where they are timed but idle.
