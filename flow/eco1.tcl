@@ -53,7 +53,7 @@ proc port_net {name} {
     error "port $name is not in the start layout"
   }
   set loads [[$bterm getNet] getITerms]
-  if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBuffer]} {
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     error "port $name has no port buffer"
   }
   pin_net [[lindex $loads 0] getInst] Y
