@@ -21,13 +21,17 @@ puts $log "start: [dict size $start_cells] cells in [file tail $::env(START_DB)]
 
 # REGISTERS BY RTL NAME
 # Flops keep the RTL name with the synthesis suffix ($_DFF_P_ and the like), and brackets are
-# escaped in the database.
+# escaped in the database. Copies that repair made (a further _N) are not the register.
 set registers [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set cut [string first "\$_" $name]
-  if {$cut > 0} {
-    dict set registers [string map {\\[ [ \\] ]} [string range $name 0 [expr {$cut - 1}]]] $inst
+  if {$cut > 0 && [regexp {\$_[A-Z]+_[A-Z]+_$} $name]} {
+    set rtl_name [string map {\\[ [ \\] ]} [string range $name 0 [expr {$cut - 1}]]]
+    if {[dict exists $registers $rtl_name]} {
+      error "two flops of the start layout are register $rtl_name"
+    }
+    dict set registers $rtl_name $inst
   }
 }
 
@@ -103,6 +107,18 @@ set prdata_bits {2 8 9}
 for {set bit 0} {$bit < 3} {incr bit} {
   tap prdata_d\[$bit\] [pin_net [register u_apb.prdata\[[lindex $prdata_bits $bit]\]] D]
 }
+
+# START TIMING
+# The start layout's worst hold, on wires extracted as below, bounds the ECO's.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $reports/start.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $reports/start.spef
+}
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+set start_hold [sta::worst_slack -min]
+puts $log [format "start: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] $start_hold]
 
 global_route -start_incremental
 
@@ -394,6 +410,7 @@ proc distance {a b} {
   expr {abs($ax - $bx) + abs($ay - $by)}
 }
 
+set chain_ends {}
 foreach entry [lsort -index 2 $new_flops] {
   lassign $entry inst clock_type domain
   set clock [expr {$domain eq "u_apb" ? "pclk" : "clk"}]
@@ -423,6 +440,7 @@ foreach entry [lsort -index 2 $new_flops] {
   }
   set after [lindex $members $position]
   set si [$after findITerm SI]
+  lappend chain_ends $si
   set net [$si getNet]
   $si disconnect
   [$inst findITerm SI] connect $net
@@ -499,24 +517,25 @@ proc extract_and_time {} {
 
 # Ends of the new paths: the new flops' D and SI, the D of the start flops whose next state changed,
 # and the SI of each chain member that a new flop now feeds.
+# The flops of the clock leaves that gained a new flop count too, since their leaf is routed again.
 proc new_ends {} {
-  set ends {}
-  foreach entry $::new_flops {
-    set inst [lindex $entry 0]
-    lappend ends [$inst findITerm D] [$inst findITerm SI]
-    set qn [[$inst findITerm QN] getNet]
-    foreach iterm [$qn getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI" && [$iterm getInst] ne $inst} {
-        lappend ends $iterm
+  set ends [dict create]
+  set flops [lmap entry $::new_flops {lindex $entry 0}]
+  foreach inst $flops {
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+      set leaf_flop [$iterm getInst]
+      foreach pin {D SI} {
+        set end [$leaf_flop findITerm $pin]
+        if {$end ne "NULL"} {
+          dict set ends $end 1
+        }
       }
     }
   }
-  foreach load [dict values $::drives] {
-    if {[$load getInst] ni [lmap entry $::new_flops {lindex $entry 0}]} {
-      lappend ends $load
-    }
+  foreach iterm [concat $::chain_ends [dict values $::drives]] {
+    dict set ends $iterm 1
   }
-  return $ends
+  dict keys $ends
 }
 
 proc sta_pin {iterm} {
@@ -624,7 +643,6 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 filler_placement -prefix ECO1_FILLER_ $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-set_case_analysis 0 [get_ports scan_en]
 
 # START CELLS
 # Every start cell is still there, with its master and place, except the fill under new cells.
@@ -687,4 +705,7 @@ if {$markers > 0 || $::wiring_faults > 0 || $limit_violations > 0} {
 lassign [end_slacks] setup hold
 if {$setup < 0 || [sta::worst_slack -max] < 0} {
   error "the ECO misses setup: [status]"
+}
+if {$hold < $::env(ECO_HOLD_MARGIN) || [sta::worst_slack -min] < min($start_hold, $::env(ECO_HOLD_MARGIN))} {
+  error "the ECO leaves hold under its margin or under the start layout's: [status]"
 }
