@@ -206,7 +206,8 @@ runs are the plusargs of the testbench (``+test=NAME``) and the records in
      - high
      - The flag reads 0 from the first copy that the core sends after the
        reset (the one with TOKENS 0) and keeps the last copy until then, as
-       TOKENS does (interface note, Status).
+       TOKENS does (interface note, Status). A token transferred within the
+       63 cycles before that copy goes into it instead (row E7).
      - reset runs of the 1.1 bench: STATUS read during and after a core
        reset, old pair, then (0, 0)
    * - E2
@@ -246,3 +247,43 @@ runs are the plusargs of the testbench (``+test=NAME``) and the records in
        removed, 0 moved, 1,000 nets), and the plan estimates each figure from
        its parts.
      - run record of the ECO runs, estimate against measured figures
+   * - E6
+     - The copy of release 1.1 carried the 1.0 testbench, model and status
+       check: every bench run failed on the ID read, and STATUS reads with a
+       saturated token failed on a reserved bit.
+     - high
+     - The bench, model and status check of release 1.1 are patches in
+       ``eco/eco1`` beside the RTL patch, applied to the same copy.
+     - the twelve runs of the 1.1 bench, in CI and in ``make signoff``
+   * - E7
+     - A token transferred within the 63 cycles after a core reset goes into
+       the first copy, so the (0, 0) copy is then never sent and software
+       cannot tell the old pair from the new one by the flag alone.
+     - low
+     - The interface note says when the first copy is (0, 0) and that
+       software holds ``tok_ready`` low to see it.
+     - interface note, Status; reset runs of the 1.1 bench read the first
+       copy with the token port held
+   * - E8
+     - The ECO adds a flop to five clock leaves and routes each leaf again,
+       which moves the hold of release 1.0 flops on those leaves, but only
+       the ends of new paths were checked. In one ECO layout the SI of
+       ``u_config.token_count[7]`` fell to 7.8 ps at FF, under the 8 ps
+       margin, and the stage passed.
+     - medium
+     - The D and SI pins of every flop on a touched leaf count as ends of new
+       paths, and the stage fails on an end under the margin (also one whose
+       delay cell setup cannot pay) or on block hold under the start
+       layout's.
+     - R11 run G, and its run with a 40 ps margin, which failed
+   * - E9
+     - Lookups of the ECO script could take the wrong object: a register that
+       repair copied has two flops of its name, and the chain's clock is taken
+       from the new flop's unit, not from its clock.
+     - low
+     - Registers are found by the synthesis suffix alone, so repair copies
+       (a further ``_N``) are left out, and two flops of one name stop the
+       script. The unit's clock stands; the scan shift simulation of every
+       chain would fail on a flop on the wrong clock. The encoding of
+       ``phase_q`` that the patch assumes is proved by the equivalence check.
+     - scan shift of the ECO netlist; equivalence in ``sablefish_eco1``

@@ -335,8 +335,11 @@ find the tokens whose draw may rest on that order.
 Both resets clear SATURATED with the rest of STATUS as follows. After
 ``presetn`` it reads 0 with TOKENS. A core reset clears the core's flag, but
 the register file keeps the last copy through it: a read during or just after
-a core reset returns the old TOKENS and SATURATED together, and the first copy
-that the core sends after the reset (the one with TOKENS 0) has SATURATED 0.
+a core reset returns the old TOKENS and SATURATED together. The first copy
+that the core sends after the reset, 63 ``clk`` cycles after it ends, has
+TOKENS 0 and SATURATED 0 when no token was transferred since the reset, and
+otherwise the pair of the last token transferred. Software that must see the
+(0, 0) copy holds ``tok_ready`` low until it has read it.
 
 Where requests meet
 -------------------

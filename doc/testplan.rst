@@ -668,3 +668,225 @@ It also checks that the rising tokens of ``ascending`` and ``stalls`` rise
 strictly, that token 1 of ``ascending`` stays below token 0's K-th key, that
 the two outcomes of a boundary record differ, and that no workload key
 saturates and no two of a workload token's first K + 1 ranks have equal keys.
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``STATUS[2]`` SATURATED and reads 0x02 in ``ID[15:8]``. Its
+model, generator, self-test, testbench and status copy check are patches in
+``eco/eco1/`` (``model.patch``, ``tb.patch``, ``checks.patch``), which
+``eco/eco1/apply.sh`` applies to a copy of the release 1.0 files in
+``build/eco1/src`` together with the RTL patch. The copy's generator writes
+its cases. The release 1.0 files above are unchanged and still hold for
+release 1.0.
+
+Flag in the model
+~~~~~~~~~~~~~~~~~
+
+The model sets the flag of each token from its survivors e\ :sub:`0` to
+e\ :sub:`n-1`, the ranked entries cut at top_k, at every temperature. It keeps
+the flag of the last token for STATUS, clears it on a core reset, and reads
+the revision in ``ID``. ``Sablefish(K, revision=1)`` gives release 1.0, with
+no flag in STATUS and revision 0x01.
+
+``tests/test_model.py`` adds hand-worked tests: the survivor cut with fewer
+entries than top_k, each directed kind below at c = 0x1715 and at c = 0, the
+exact sums at both bounds, the flag of the last token through ``presetn``
+and a core reset, and the ID of both releases.
+
+Case format changes
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Field
+     - Meaning in release 1.1
+   * - Header word 11
+     - 1: the APB driver reads ``STATUS`` whenever it is idle, and starts no
+       register sequence within 150 ``clk`` cycles of a token transfer. Set
+       in every case except ``workload`` and ``config``
+   * - Record word 19
+     - 1: ``tok_ready`` is held 0 for the hold length from the transfer of
+       the token before this record's token, instead of from a logit beat
+   * - Expected words 0 and 1, bit 25
+     - SATURATED of the token and of the alternative
+   * - Register access checks
+     - ``ID`` reads 0x534602KK
+
+Checks of every run
+~~~~~~~~~~~~~~~~~~~
+
+The bench keeps the flag of every token taken since the last core reset,
+indexed by TOKENS, with entry 0 for the copy before the first token. Every
+``STATUS`` read must have ``[15:3]`` at 0 and a TOKENS and SATURATED pair that
+is the pair of one token. The register file keeps its copy through a core
+reset until the core sends again, so the pairs from before the last core
+reset are also accepted while ``rst_n`` is low and for 200 ``clk`` cycles
+after it rises. The core sends its first copy 63 cycles after its reset and
+the register file captures it within about 40 more. Every ``STATUS`` value
+that the bench compares whole (sweeps, end of run) includes SATURATED.
+
+Directed tokens
+~~~~~~~~~~~~~~~
+
+The directed tokens are placed at the end of ``limits``, each between two
+calm tokens. A calm token has logits under 128 units and a zero hidden
+vector, so no key, base or extra, reaches a bound, and its flag is 0. Every
+token from record 25 on is held on ``tok`` for 600 cycles from the transfer of
+the token before it, except the calm token after the second token of each
+kind, which follows at once. While a token waits, the next one is scored and
+sampled and the one after it scored, and the driver reads ``STATUS`` about
+every 20 cycles. The first token of each kind thus keeps its copy in the
+register file while the next token is already on the port. After the second,
+the calm token is transferred two cycles later and the two copies cross one
+after the other.
+
+The generator fails when a directed token's flag differs from the flag it is
+built for, and when one of the wrong rules named for it gives the same flag.
+Tokens are those of K = 96. The exact sums are 255 x 2\ :sup:`15` + 32,767 =
+2\ :sup:`23` - 1 (D = 32,767 at sh = 0) and -255 x 2\ :sup:`15` -
+2\ :sup:`15` = -2\ :sup:`23` (D = -1 at sh = 15), with no clamp.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 18 8 16
+
+   * - Token
+     - Kind
+     - TEMP
+     - V, E, top_k
+     - Flag
+     - Wrong rules that must differ
+   * - 26
+     - Upper bound: +inf at entry 6 (e\ :sub:`0`)
+     - 0x1715
+     - 16, 0, K
+     - 1
+     - lower bound alone
+   * - 28
+     - Upper bound: 8,192.0 clamped at entry 11
+     - 0
+     - 16, 0, K
+     - 1
+     - lower bound alone, no flag at c = 0
+   * - 30
+     - Lower bound: -inf at rank 3 of 4 entries, n = 4 < top_k
+     - 0x1715
+     - 4, 0, K
+     - 1
+     - upper bound alone, last survivor left out
+   * - 32
+     - Lower bound: NaN at rank 3 of 4 entries
+     - 0
+     - 4, 0, K
+     - 1
+     - the same, no flag at c = 0
+   * - 34
+     - Exact 2\ :sup:`23` - 1 at entry 4
+     - 0x1715
+     - 16, 0, K
+     - 1
+     - clamp or infinity only, lower bound alone
+   * - 36
+     - Exact 2\ :sup:`23` - 1 at entry 13
+     - 0
+     - 16, 0, K
+     - 1
+     - the same, no flag at c = 0
+   * - 38
+     - Exact -2\ :sup:`23` at entry 9, last survivor
+     - 0x1715
+     - 16, 0, K
+     - 1
+     - clamp or infinity only, upper bound alone
+   * - 40
+     - Exact -2\ :sup:`23` at entry 2, last survivor
+     - 0
+     - 16, 0, K
+     - 1
+     - the same, no flag at c = 0
+   * - 42
+     - +inf with correction -5 as e\ :sub:`0`, -inf with +5 as the last
+       survivor
+     - 0x1715
+     - 16, 0, K
+     - 0
+     - converted logit instead of the key
+   * - 44
+     - +inf with -1 as e\ :sub:`0`, NaN with +1 as the last survivor
+     - 0
+     - 16, 0, K
+     - 0
+     - the same
+   * - 46
+     - NaN keys at ranks K - 8 to 127 only, beyond top_k: 8 in the sorter,
+       the rest dropped by the filter
+     - 0x1715
+     - 128, 0, 8
+     - 0
+     - every entry of V + E, every entry the sorter holds
+   * - 48
+     - The same with other positions
+     - 0
+     - 128, 0, 3
+     - 0
+     - the same
+   * - 50
+     - Extra row 2 at 2\ :sup:`23` - 1 (D = 1 at sh = 24, clamped), e\ :sub:`0`
+     - 0x1715
+     - 16, 8, K
+     - 1
+     - extra rows left out, lower bound alone
+   * - 52
+     - Extra row 6 at -2\ :sup:`23` (D = -1 at sh = 24, clamped), last survivor
+     - 0
+     - 16, 8, K
+     - 1
+     - extra rows left out, upper bound alone, no flag at c = 0
+
+The calm tokens are 25, 27 and so on to 53. The extra rows of tokens 50 to 53
+are two beats to words 0 and 1 before token 50, which open group 0 with a
+scale of 145. Earlier tokens of ``limits`` and token 5 of ``backpressure``
+(``raw`` mode) also have a flag of 1 from their infinities, and the watch
+checks them too.
+
+Reset checks
+~~~~~~~~~~~~
+
+* The status sweep puts +inf among the probe's entries in steps 1, 9, 17
+  and so on, and -inf with TOPK 127 (all 64 entries survive) in steps 5, 13,
+  21 and so on. The reset of such a step meets a copy with SATURATED 1, and
+  every compared ``STATUS`` value of the sweep includes the flag. After
+  ``presetn`` alone the flag must return with TOKENS once PENDING falls.
+* After the sweep each reset run takes a probe token with +inf at c = 0 and
+  reads ``STATUS`` with SATURATED 1. ``reset_core`` then holds ``rst_n`` low
+  for 200 cycles and reads ``STATUS`` until it changes. Every read until then
+  must show the old TOKENS, SATURATED and CORE_READY (PENDING is not
+  compared), at least one of them during the reset, and the first new copy
+  must have TOKENS 0 and SATURATED 0. The ``reset_core`` run reads the old
+  copy 14 times, 9 of them during the reset. ``reset_apb`` and
+  ``reset_both`` drop ``presetn`` instead (with ``rst_n`` in ``reset_both``),
+  and the read across the release must return exactly 0x00000001.
+* A closing probe token without a bound ends the check, and ``STATUS`` must
+  show its pair 20 ``pclk`` cycles later.
+
+Status copy check
+~~~~~~~~~~~~~~~~~
+
+The release 1.1 checker also watches ``status_saturated`` in ``u_config``,
+and it checks the register file's copy (``core_ready``, ``token_count`` and
+``saturated`` in ``u_apb``) at every falling ``pclk`` edge out of reset. The
+copy must equal the reset value or a copy that the core's holding registers
+held while its request was high. The script of the copy runs ``limits`` as
+well as the five reset runs, and fails a run in which either copy never
+changes. It takes the RTL from ``STATUS_CHECK_RTL``, else from the copy's own
+``rtl/``, and the bench, checker and cases from ``STATUS_CHECK_BENCH``,
+``STATUS_CHECK_CHECKER`` and ``STATUS_CHECK_CASES``, by default those of the
+tree it lies in. The release 1.0 script and checker are unchanged.
+
+Results
+~~~~~~~
+
+RESULTS_PLACEHOLDER
