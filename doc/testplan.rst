@@ -865,8 +865,10 @@ Reset checks
   for 200 cycles and reads ``STATUS`` until it changes. Every read until then
   must show the old TOKENS, SATURATED and CORE_READY (PENDING is not
   compared), at least one of them during the reset, and the first new copy
-  must have TOKENS 0 and SATURATED 0. The ``reset_core`` run reads the old
-  copy 14 times, 9 of them during the reset. ``reset_apb`` and
+  must have TOKENS 0 and SATURATED 0. No token can be transferred before
+  that copy, because the closing probe's factor beats are held back until
+  the first copy has been read. The ``reset_core`` run reads the old copy 14
+  times, 9 of them during the reset. ``reset_apb`` and
   ``reset_both`` drop ``presetn`` instead (with ``rst_n`` in ``reset_both``),
   and the read across the release must return exactly 0x00000001.
 * A closing probe token without a bound ends the check, and ``STATUS`` must
@@ -889,4 +891,105 @@ tree it lies in. The release 1.0 script and checker are unchanged.
 Results
 ~~~~~~~
 
-RESULTS_PLACEHOLDER
+The figures below come from ``signoff run signoff/sablefish_eco1.toml --only
+lock,design,bench,coverage,mutants`` on the patched copy that
+``eco/eco1/apply.sh`` wrote into ``build/eco1/src``. Lock and design passed,
+and all twelve bench runs read BENCH PASS on the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1 copy
+   * - Bench time (``rtl_simulation_s``)
+     - 18.3 s
+     - 18.3 s
+   * - Lines
+     - 99.75%
+     - 99.758% (825 of 827)
+   * - Branches
+     - 99.71%
+     - 99.72% (356 of 357)
+   * - Mutants, all modules
+     - 30 of 30
+     - 30 of 30
+   * - Mutants, control logic
+     - 19 of 20
+     - 19 of 20
+   * - ``FIGURE cycles_per_token``
+     - 33,189
+     - 33,189
+
+The lines not reached are the ``default`` item of the sampler's phase
+``case``, as in release 1.0. The survivor is again mutant 90 (see Mutants).
+None of the 50 mutants of this draw lies in the new flag logic of
+``sf_sampler``, ``sf_config`` or ``sf_apb``, so the faults below stand in for
+that part.
+
+``python3 -m unittest tests/test_model.py`` in ``build/eco1/src`` passed its
+46 tests. ``tests/crossing/run_status_check.sh`` of the copy passed all six
+runs on the patched RTL, with 51 changes of the core's copy and 51 of the
+register file's copy in ``limits`` and 421 and 421 in each ``reset_core``
+run. The release 1.0 script passed its five runs on the release 1.0 RTL.
+
+Faults
+~~~~~~
+
+Each fault below was put into a scratch copy of the patched RTL, and the
+twelve runs of the release 1.1 bench were simulated on it. No faulty RTL is
+kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Fault
+     - Runs that failed
+   * - Flag stuck at 0
+     - 7 of 12: ``backpressure``, ``limits`` and the five reset runs
+   * - Revision left at 0x01
+     - 12 of 12, at the first ``ID`` read
+   * - Flag over every key that leaves a lane (all of V + E)
+     - 1 of 12: ``limits``, at token 46 (beyond top_k)
+   * - Greedy flag from e\ :sub:`0` alone
+     - 4 of 12: ``limits``, both ``reset_core`` runs and ``reset_apb``
+   * - ``presetn`` does not clear the register file's flag
+     - 3 of 12: ``reset_apb`` and both ``reset_both`` runs
+   * - Core copy takes the flag of the token on the port
+     - 1 of 12: ``limits``, at token 25
+   * - Core holding bit loaded in every cycle
+     - 3 of 12: ``limits`` and both ``reset_core`` runs
+   * - Core holding bit reset by ``rst_n``
+     - 2 of 12: both ``reset_core`` runs
+   * - Register file follows the holding bit in every cycle
+     - 5 of 12: ``backpressure``, ``limits``, ``reset_apb`` and both
+       ``reset_core`` runs
+   * - Core reset does not clear the core's flag
+     - Both ``reset_core`` and both ``reset_both`` runs, at the first copy
+       after a reset (TOKENS 0, SATURATED 1)
+
+The last fault leaves the flag without a reset, so it was run with registers
+starting at 0. From that start the sampler's ``token_held`` assertion fails in
+every run without any fault as well, so only the bench's own errors were
+counted for it. The status copy check of the copy failed on three of the
+faults: the holding bit loaded in every cycle (five runs) and reset by
+``rst_n`` (four runs) changed the core's copy while the register file could
+capture it, and the register file following the holding bit gave pairs that
+the core never sent (six runs).
+
+Known gaps
+~~~~~~~~~~
+
+* The mutant draw has no mutant in the flag logic. The flag is checked by the
+  directed tokens, the sweeps and the faults above, not by mutants.
+* The bench sees the flag only through ``STATUS``. A token whose copy is
+  overtaken by the next token's before the register file captures it is not
+  checked, which happens wherever tokens follow each other within about 50
+  cycles, for example in ``workload``, ``config``, ``stalls`` and the early
+  tokens of ``limits``.
+* The pairs from before a core reset are accepted for 200 cycles after it. A
+  first copy that came late within that window would not be seen.
+* The directed tokens and their numbers are those of K = 96. The generator
+  builds them for any K from 32 to 96, but only K = 96 was run.
