@@ -28,6 +28,12 @@ step function signoff run signoff/sablefish.toml --only lock,design,bench,covera
 
 step status-copy tests/crossing/run_status_check.sh
 
+# RELEASE 1.1 (ECO 1): THE PATCHED COPY
+step eco1-sources make eco1-src
+step eco1-model python3 -m unittest discover -s build/eco1/src/tests -p test_model.py
+step eco1-function signoff run signoff/sablefish_eco1.toml --only lock,design,bench -j "$jobs"
+step eco1-status-copy env STATUS_CHECK_OUT="$PWD/build/status_check_eco1" build/eco1/src/tests/crossing/run_status_check.sh
+
 # FLOW THROUGH GLOBAL PLACEMENT
 step place make place NUM_CORES="$jobs"
 step equivalence make equivalence NUM_CORES="$jobs"
