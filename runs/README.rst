@@ -181,3 +181,66 @@ the diagnosis and what followed.
      - 0
      - 65,154
      - R10
+   * - ECO 1 A
+     - ECO, stopped in hold step
+     - -111.0 (new paths)
+     - \-
+     - -16.5
+     - \-
+     - \-
+     - \-
+     - R11
+   * - ECO 1 B
+     - ECO, failed: 160 cells moved
+     - -0.3 (new paths)
+     - \-
+     - +11.2
+     - \-
+     - 0
+     - 65,255
+     - R11
+   * - ECO 1 C
+     - ECO, failed: setup
+     - -0.3 (new paths)
+     - \-
+     - +11.2
+     - \-
+     - 0
+     - 65,255
+     - R11
+   * - ECO 1 D
+     - ECO
+     - +1.8 (new paths)
+     - 0
+     - +11.2
+     - \-
+     - 0
+     - 65,255
+     - R11
+   * - ECO 1 E
+     - ECO; sign-off without bench, FAIL
+     - +35.4 (sign-off)
+     - 0
+     - +7.5 (sign-off)
+     - \-
+     - 0
+     - 65,255
+     - R11
+   * - ECO 1 F
+     - ECO; sign-off subset, PASS
+     - +21.2 (new paths)
+     - 0
+     - +9.8
+     - \-
+     - 0
+     - 65,253
+     - R11
+   * - ECO 1 G
+     - ECO, final layout of release 1.1
+     - +20.9 (new paths)
+     - 0
+     - +8.2
+     - \-
+     - 0
+     - 65,252
+     - R11
