@@ -18,6 +18,72 @@ with its SPEF and then the project's constraints. Sign-off figures come from
 the whole sign-off run R09 on this layout.
 Figures of earlier layouts name their run.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ``STATUS[2]`` SATURATED and ``ID[15:8]`` =
+0x02 (interface note, Status), made by a functional ECO on the routed 1.0
+database. For the chip:
+
+* Pins, pin order, outline and every 1.0 cell's place are unchanged, and the
+  frozen check of the whole sign-off R12 found 0 changes in each. The LEF
+  abstract of 1.1 differs from that of 1.0 only in its header line.
+* The Liberty timing models keep the pins and the 1,030 arcs of 1.0 at each
+  corner. Some values moved, because the ECO adds paths from ``paddr``,
+  ``psel``, ``penable`` and ``tok_ready`` and a flop on the clock leaf of the
+  token registers. The largest changes, from the hand-off views of the two
+  layouts:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 34 22 22 22
+
+     * - Arc
+       - 1.0 (ps)
+       - 1.1 (ps)
+       - Corner
+     * - ``paddr`` hold, worst bit (``paddr[9]``)
+       - 18.7
+       - 56.6
+       - SS
+     * - ``paddr`` hold, worst bit
+       - 25.5
+       - 45.6
+       - FF
+     * - ``tok_ready`` hold
+       - 256.0
+       - 269.9
+       - SS
+     * - ``tok_data`` clock to output, worst bit
+       - 789.6
+       - 798.1
+       - SS
+     * - ``tok_valid`` clock to output
+       - 779.0
+       - 785.5
+       - SS
+     * - ``clk`` minimum period
+       - 955.6
+       - 979.1
+       - SS
+
+  The port budgets of the specification are met in both (sign-off sdc,
+  constrained and slack checks of R12), but a top that timed 1.0 with its
+  model must read the 1.1 model again.
+* Sign-off figures of 1.1 (R12): setup +34.5 ps at SS, hold +7.5 ps at FF,
+  53.9 mW in the workload and 1.77% / 1.16% static drop (estimates), 65,252
+  cells of which 5,411 hold delay cells, clock slew 39.6 ps at the new
+  ``tok_saturated_q``, port-register skew 21.1 ps at SS.
+* Scan: 16,699 flops, the ``clk`` chains 1,098 or 1,099 long (chains 0, 1,
+  4 and 12 grew by one) and the ``pclk`` chain 225. The chain file of the ECO
+  (``build/flow/eco1/eco/scan_chains.tsv``) gives each chain's length and
+  polarity. ``scan_en`` settles in 1,951 ps at SS.
+* The layout has no spare cells, so no metal-only change is possible on it.
+  ECO 1 added none, and a later change needs the base layers again.
+
+The sections below describe the 1.0 layout. Where 1.1 differs, the figures
+above apply.
+
 Outline and pins
 ----------------
 
