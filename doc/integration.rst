@@ -3,11 +3,13 @@ Sablefish-SMP integration notes
 
 ``sablefish`` is the output-head sampler of one decode cluster. The chip
 places it eight times, once per cluster, as a flat ASAP7 hard block with a
-1.0 GHz core clock ``clk``, an asynchronous APB clock ``pclk``, 65,154
-standard cells (flow summary) and six ``fakeram_256x128`` macros.
+1.0 GHz core clock ``clk``, an asynchronous APB clock ``pclk``, 65,252
+standard cells in release 1.1 (65,154 in 1.0, flow summary) and six
+``fakeram_256x128`` macros.
 
-These notes describe the layout whose hand-off views are listed below, the
-final database with checksum 80272405924f in the views' README. Its scan
+Apart from the section Release 1.1, these notes describe the release 1.0
+layout, the final database with checksum 80272405924f in the views' README of
+that release (``make handoff HANDOFF_RUN=current``). Its scan
 chains are stitched again after the clock tree, its SRAM clock buffers are
 moved up the tree where needed until each macro leads the registers that
 launch into it by 10 ps at FF, its hold repairs keep a margin for flat timing,

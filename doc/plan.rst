@@ -639,10 +639,13 @@ What the script does
 * Takes the wires off every net of a new cell and routes those nets again,
   with the router loading all other wires as they stand.
 * Extracts, reads the parasitics back per corner, and mends hold only at the
-  ends of new paths, with delay cells placed like the patch.
+  ends of new paths, with delay cells placed like the patch. The D and SI
+  pins of every flop on a clock leaf that gained a new flop count as such
+  ends, because the leaf is routed again.
 * Checks that every 1.0 cell keeps its master and place, and fails on a
   moved, removed or resized cell, a DRC marker, a wiring fault, a limit
-  violation or a setup miss.
+  violation, a setup miss, an end under the 8 ps hold margin, or block hold
+  under the start layout's.
 
 It may not touch any 1.0 cell other than fill, any port, pin or the outline,
 or the clock tree's cells. The sign-off configuration ``sablefish_eco1``
