@@ -244,3 +244,21 @@ the diagnosis and what followed.
      - 0
      - 65,252
      - R11
+   * - R12 sign-off 1.1
+     - sign-off of ECO 1, PASS
+     - +34.5
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 65,252
+     - R12, R13
+   * - R13 release 1.1
+     - sign-off of 1.0 and ECO 1, release, PASS
+     - +35.5 / +34.5
+     - 0
+     - +7.6 / +7.5
+     - 0
+     - 0
+     - 65,154 / 65,252
+     - R12, R13
