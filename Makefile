@@ -1,5 +1,6 @@
 include flow/config.mk
 include tools/tools.mk
+include flow/g1100.mk
 
 RUN ?= current
 RUN_DIR := $(CURDIR)/build/flow/$(RUN)
@@ -35,29 +36,35 @@ FLOORPLAN_SETTINGS := TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES DIE_AREA CORE_AR
   MACRO_MASTER MACROS_WEST MACROS_EAST MACRO_MARGIN MACRO_CHANNEL MACRO_HALO PLACE_SITE \
   TAP_CELL_NAME TAPCELL_DISTANCE IO_PLACER_H IO_PLACER_V
 
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+FLOORPLAN_INPUTS ?=
+
 floorplan: synth
 	@mkdir -p $(FLOORPLAN_DIR)
 	$(STAGE) --name floorplan --stamp $(FLOORPLAN_DIR)/.stamp --log $(FLOORPLAN_DIR)/floorplan.log \
-	  --inputs $(SYNTH_NETLIST) $(SDC_FILE) flow/floorplan.tcl flow/load.tcl flow/pdn.tcl flow/pins.tcl \
-	    flow/scan_swap.tcl flow/supply_check.tcl \
-	  --settings $(FLOORPLAN_SETTINGS) \
+	  --inputs $(SYNTH_NETLIST) $(SDC_FILE) $(FLOORPLAN_SCRIPT) flow/load.tcl flow/pdn.tcl flow/pins.tcl \
+	    flow/scan_swap.tcl flow/supply_check.tcl $(FLOORPLAN_INPUTS) \
+	  --settings $(FLOORPLAN_SETTINGS) $(FLOORPLAN_EXTRA_SETTINGS) \
 	  --outputs $(FLOORPLAN_DB) $(FLOORPLAN_DIR)/$(DESIGN_NAME).def \
 	  --fail-on 'WARNING STA-[0-9]+\] .* not found' \
-	  -- env RESULTS_DIR=$(FLOORPLAN_DIR) $(PNR_COMMAND) flow/floorplan.tcl
+	  -- env RESULTS_DIR=$(FLOORPLAN_DIR) $(PNR_COMMAND) $(FLOORPLAN_SCRIPT)
 
 # PLACEMENT
 PLACE_SETTINGS := TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES DONT_USE_CELLS PLACE_DENSITY \
   SCAN_CHAINS_CLK SCAN_EN_FANOUT SCAN_EN_BUFFER MIN_ROUTING_LAYER MAX_ROUTING_LAYER TAP_CELL_NAME
 
+PLACE_SCRIPT ?= flow/place.tcl
+PLACE_INPUTS ?=
+
 place: floorplan
 	@mkdir -p $(PLACE_DIR)
 	$(STAGE) --name place --stamp $(PLACE_DIR)/.stamp --log $(PLACE_DIR)/place.log \
-	  --inputs $(FLOORPLAN_DB) $(SDC_FILE) flow/place.tcl flow/load.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl \
-	    flow/report.tcl flow/supply_check.tcl \
-	  --settings $(PLACE_SETTINGS) \
+	  --inputs $(FLOORPLAN_DB) $(SDC_FILE) $(PLACE_SCRIPT) flow/load.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl \
+	    flow/report.tcl flow/supply_check.tcl $(PLACE_INPUTS) \
+	  --settings $(PLACE_SETTINGS) $(PLACE_EXTRA_SETTINGS) \
 	  --outputs $(PLACE_DIR)/$(DESIGN_NAME).odb $(PLACED_DEF) $(PLACED_NETLIST) \
 	  --fail-on 'WARNING STA-[0-9]+\] .* not found' \
-	  -- env RESULTS_DIR=$(PLACE_DIR) REPORTS_DIR=$(PLACE_DIR) $(PNR_COMMAND) flow/place.tcl
+	  -- env RESULTS_DIR=$(PLACE_DIR) REPORTS_DIR=$(PLACE_DIR) $(PNR_COMMAND) $(PLACE_SCRIPT)
 	@cat $(PLACE_DIR)/summary.txt
 
 image: place
@@ -172,6 +179,8 @@ FINAL_DIR := $(RUN_DIR)/final
 FINAL_DB := $(FINAL_DIR)/$(DESIGN_NAME).odb
 FINAL_DEF := $(FINAL_DIR)/$(DESIGN_NAME).def
 FINAL_GDS := $(FINAL_DIR)/$(DESIGN_NAME).gds
+FUNC_MODE_SDC ?= constraints/func.sdc
+SHIFT_MODE_SDC ?= constraints/shift.sdc
 FINAL_ENV := env FINAL_DB=$(FINAL_DB) FINAL_SPEF_STEM=$(FINAL_DIR)/$(DESIGN_NAME) REPORTS_DIR=$(FINAL_DIR)
 
 finish: gds
@@ -180,14 +189,14 @@ finish: gds
 final-db: $(FINAL_DEPENDS)
 	@mkdir -p $(FINAL_DIR)
 	$(STAGE) --name final --stamp $(FINAL_DIR)/.stamp --log $(FINAL_DIR)/final.log \
-	  --inputs $(ECO_DB) $(SDC_FILE) constraints/func.sdc constraints/shift.sdc flow/finish.tcl flow/report_final.tcl \
+	  --inputs $(ECO_DB) $(SDC_FILE) $(FUNC_MODE_SDC) $(SHIFT_MODE_SDC) flow/finish.tcl flow/report_final.tcl \
 	    flow/corners.tcl \
 	  --settings $(ROUTE_SETTINGS) M8_RESISTANCE M9_RESISTANCE \
 	  --outputs $(FINAL_DB) $(FINAL_DEF) $(FINAL_DIR)/$(DESIGN_NAME).v $(FINAL_DIR)/timing_func.txt \
 	    $(FINAL_DIR)/timing_shift.txt \
 	  -- env ECO_DB=$(ECO_DB) RESULTS_DIR=$(FINAL_DIR) sh -c '$(PNR_COMMAND) flow/finish.tcl && \
-	    $(FINAL_ENV) MODE=func MODE_SDC=$(abspath constraints/func.sdc) $(PNR_COMMAND) flow/report_final.tcl && \
-	    $(FINAL_ENV) MODE=shift MODE_SDC=$(abspath constraints/shift.sdc) $(PNR_COMMAND) flow/report_final.tcl'
+	    $(FINAL_ENV) MODE=func MODE_SDC=$(abspath $(FUNC_MODE_SDC)) $(PNR_COMMAND) flow/report_final.tcl && \
+	    $(FINAL_ENV) MODE=shift MODE_SDC=$(abspath $(SHIFT_MODE_SDC)) $(PNR_COMMAND) flow/report_final.tcl'
 
 # GDS
 # The stream merge is the platform's own script, run where it lies, with a layer map whose LEF paths
@@ -261,7 +270,7 @@ TIMING_DB = $(OWN_STAGE_DIR)/$(DESIGN_NAME).odb
 TREE_BUILT = $(if $(filter place,$(OWN_STAGE)),0,1)
 SPEF_SLOW = $(wildcard $(OWN_STAGE_DIR)/$(DESIGN_NAME)_slow.spef)
 SPEF_FAST = $(wildcard $(OWN_STAGE_DIR)/$(DESIGN_NAME)_fast.spef)
-FUNC_SDC = $(CURDIR)/constraints/func.sdc
+FUNC_SDC = $(abspath $(FUNC_MODE_SDC))
 TIMING_ENV = env TIMING_DB=$(TIMING_DB) TREE_BUILT=$(TREE_BUILT) SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST) \
   SDC_FILE=$(FUNC_SDC) FAST_LIB_FILES='$(FAST_LIB_FILES)'
 
@@ -305,6 +314,17 @@ hold-cells:
 	$(TIMING_ENV) HOLD_REPORT=$(OWN_REPORTS)/hold_cells.txt $(PNR_COMMAND) scripts/hold_cells.tcl \
 	  > $(OWN_REPORTS)/hold_cells.log 2>&1 || { tail -3 $(OWN_REPORTS)/hold_cells.log; exit 1; }
 	@cat $(OWN_REPORTS)/hold_cells.txt
+
+# Endpoints near failing by path class (ports, SRAMs, key broadcast, stall, lanes, register to
+# register), setup at SS and hold at FF.
+.PHONY: path-classes
+PATH_CLASSES ?= path_classes
+path-classes: NUM_CORES = $(OWN_THREADS)
+path-classes:
+	@mkdir -p $(OWN_REPORTS) && rm -f $(OWN_REPORTS)/$(PATH_CLASSES).txt
+	$(TIMING_ENV) PATH_CLASS_REPORT=$(OWN_REPORTS)/$(PATH_CLASSES).txt $(PNR_COMMAND) scripts/path_classes.tcl \
+	  > $(OWN_REPORTS)/$(PATH_CLASSES).log 2>&1 || { tail -3 $(OWN_REPORTS)/$(PATH_CLASSES).log; exit 1; }
+	@cat $(OWN_REPORTS)/$(PATH_CLASSES).txt
 
 # The stage is chosen once, so that a stage that the flow finishes meanwhile does not split the checks.
 project-checks:
