@@ -91,15 +91,17 @@ export EQUIV_BUDGET_S ?= 3600
 equivalence: place
 	$(EQUIV_COMMAND) $(PLACED_NETLIST) $(SYNTH_DIR)/stages $(RUN_DIR)/equivalence
 
+SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
 early: place
-	signoff run signoff/$(DESIGN_NAME).toml --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 check-floorplan: place
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --netlist $(SYNTH_NETLIST) --lef $(SC_LEF) $(ADDITIONAL_LEFS)
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --netlist $(SYNTH_NETLIST) --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  $(if $(SPARE_FLOPS),--spares '$(SPARE_FLOPS)')
 
 test-check-floorplan: place
 	python3 tests/floorplan/test_check_floorplan.py --def $(PLACED_DEF) --netlist $(SYNTH_NETLIST) \
-	  --lef $(SC_LEF) $(ADDITIONAL_LEFS) --work $(RUN_DIR)/tests
+	  --lef $(SC_LEF) $(ADDITIONAL_LEFS) --work $(RUN_DIR)/tests $(if $(SPARE_FLOPS),--spares '$(SPARE_FLOPS)')
 
 test-flow-checks:
 	tests/flow/test_flow_checks.sh
@@ -239,12 +241,15 @@ RECORD ?=
 SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
 
 # Release 1.0 is signed off first, then the ECO of release 1.1 is built from its database and
-# signed off with its own configuration (flow/eco1.mk); both must pass.
+# signed off with its own configuration (flow/eco1.mk), then the 1,100 MHz grade (flow/g1100.mk);
+# all three must pass, and the 1.0 and 1.1 final DEFs must be those of their releases.
 signoff: gds
 	@rm -f $(SIGNOFF_STATUS)
 	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS) || echo "release 1.0 sign-off, exit $$?" >> $(SIGNOFF_STATUS)
 	$(if $(strip $(OWN_CHECKS)),$(MAKE) --no-print-directory $(OWN_CHECKS) || echo "release 1.0 own checks" >> $(SIGNOFF_STATUS))
 	$(MAKE) --no-print-directory signoff-eco1 || echo "release 1.1 (ECO 1)" >> $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory check-release-defs || echo "release 1.0 and 1.1 final DEFs" >> $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory signoff-g1100 || echo "grade 1,100 MHz (release 2.0)" >> $(SIGNOFF_STATUS)
 	@if [ -e $(SIGNOFF_STATUS) ]; then echo "signoff failed:" >&2; cat $(SIGNOFF_STATUS) >&2; exit 1; fi
 
 own-checks:
@@ -272,7 +277,7 @@ SPEF_SLOW = $(wildcard $(OWN_STAGE_DIR)/$(DESIGN_NAME)_slow.spef)
 SPEF_FAST = $(wildcard $(OWN_STAGE_DIR)/$(DESIGN_NAME)_fast.spef)
 FUNC_SDC = $(abspath $(FUNC_MODE_SDC))
 TIMING_ENV = env TIMING_DB=$(TIMING_DB) TREE_BUILT=$(TREE_BUILT) SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST) \
-  SDC_FILE=$(FUNC_SDC) FAST_LIB_FILES='$(FAST_LIB_FILES)'
+  SDC_FILE=$(FUNC_SDC) SHIFT_SDC=$(abspath $(SHIFT_MODE_SDC)) FAST_LIB_FILES='$(FAST_LIB_FILES)'
 
 OWN_CHECKS = project-checks
 .PHONY: scan-shift vt-util clock-report stall-broadcast project-checks test-own-checks

@@ -686,3 +686,202 @@ request's ceilings.
        that the router moves to make way
      - 280 to 350
      - at most 1,000
+
+Speed grade 1,100 MHz (release 2.0)
+-----------------------------------
+
+Release 2.0 is the release 1.1 function at 1.1 GHz, built again from
+synthesis as a drop-in for the release 1.0 slot in the chip floorplan. Its
+configuration and level is ``sablefish_g1100``. The sources are the copy that
+``eco/eco1/apply.sh`` builds, so the RTL, testbench, model and cases are
+exactly those of release 1.1. Only the synthesis target, the layout and its
+settings change. A path that cannot close without an RTL change is listed
+with its figure, and is not closed here.
+
+The grade has its own files, so that the 1.0 and 1.1 builds read nothing that
+it changes: the SDC pair ``constraints/g1100_func.sdc`` and
+``constraints/g1100_shift.sdc``, the make include ``flow/g1100.mk``, which
+sets the grade's settings over ``flow/config.mk``, the floorplan, placement
+and spare-cell scripts ``flow/g1100_*.tcl``, the pin table
+``flow/g1100_pins.tsv``, the design description ``design_g1100.json`` and the
+sign-off configuration ``signoff/sablefish_g1100.toml``. ``make g1100``
+builds it in ``build/flow/g1100``.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+``clk`` is 909 ps in the functional mode, with 30 ps of setup and 10 ps of
+hold uncertainty and 5% derates, at SS for setup and at FF and SS for hold.
+``pclk`` and the shift mode stay at 10 ns. The neighbours are closed at the
+same grade, so each port keeps its share of the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Ports
+     - Share
+     - 1.0 GHz (ps)
+     - Grade (ps)
+   * - ``logit_*``, ``hvec_*``, each way
+     - 40%
+     - 400
+     - 364 (363.6 rounded up)
+   * - ``wr_*``
+     - 50%
+     - 500
+     - 455 (454.5 rounded up)
+   * - ``tok_*``, each way
+     - 45%
+     - 450
+     - 409.05
+   * - ``scan_in``, ``scan_out`` of ``clk`` in the functional mode
+     - 50%
+     - 500
+     - 455
+   * - APB, and scan in the shift mode
+     - 50% of 10 ns
+     - 5,000
+     - 5,000
+   * - Reset and crossing bounds (``set_max_delay``)
+     - one ``clk`` period
+     - 1,000
+     - 909
+
+In the shift mode the functional ports keep the grade's budgets, as in 1.0.
+
+Path classes at 0.909 ns
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before any new layout, the release 1.1 routed layout (run R12's database, as
+make rebuilds it) was timed with the grade's SDC on its extracted wires (run
+R14, ``make path-classes``). Each endpoint within 50 ps of failing goes to
+the first class that its worst path fits: a port at either end, an SRAM pin,
+a start in the sorter's candidate registers (key broadcast), a start in a
+FIFO full flag (stall), a lane at either end, and the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 26 30
+
+   * - Class
+     - Budget at 0.909 ns
+     - 1.1 layout at 0.909 ns (R14)
+     - Plan
+   * - Port paths
+     - 909 - 30 ps less the port's budget: 515 ps inside the block from a
+       head input, 424 ps from the write port, 470 ps from ``tok_ready``
+     - 8 endpoints fail, worst -15.3 ps (``wr_extra`` to
+       ``u_writer.pin[72]``), TNS -84.5 ps
+     - Synthesis at 0.909 ns and repair shorten the max path itself
+       (review row G1). The port's hold cells stay.
+   * - SRAM paths
+     - 879 ps less the macro's 218 ps clock-to-output on reads
+     - none within 50 ps
+     - none
+   * - Key broadcast
+     - 879 ps for one compare-and-shift over 96 entries
+     - 1,368 of 3,997 fail, worst -35.2 ps, TNS -10,234 ps
+     - Synthesis at 0.909 ns, sizing and SLVT by repair where the path needs
+       it. No exception.
+   * - Stall
+     - 879 ps
+     - none within 50 ps
+     - none. No exception.
+   * - Lanes
+     - 879 ps
+     - 90 fail, worst -46.6 ps (sorter threshold into ``s7_pass``)
+     - as the broadcast
+   * - Register to register
+     - 879 ps
+     - 30 fail, worst -70.1 ps (the ECO 1 patch logic into
+       ``u_sampler.tok_saturated_q``, placed in fill apart from its unit)
+     - Synthesis places the patch logic with its unit.
+   * - Hold, every class
+     - slack of at least 6 ps at FF, kept for flat timing in the chip
+     - none fails; worst +8.2 ps (port), +8.3 ps (register to register)
+     - Repair keeps 7 ps and the ECO 8 ps, as in 1.0.
+
+Every failing class is one that synthesis at the grade's clock and repair can
+close, and no class needs an exception or a macro move. The first placement
+at 0.909 ns bore this out: +22.2 ps at placement and +22.1 ps at global
+route, with the key broadcast at +30.4 ps and ``wr_extra`` no longer among the
+failing ports (run R14, trial A).
+
+Vt and sizing
+~~~~~~~~~~~~~
+
+Synthesis maps to LVT first and uses SLVT where a path needs it. Flops,
+clock gates and clock buffers stay LVT, as in 1.0. The repairs after the tree
+and after global routing size cells, add buffers and swap Vt on failing paths
+only. The SLVT share is measured by ``make vt-util`` (limit 32% of the cells)
+and the power that it costs by the sign-off's power check (goal 65 mW).
+
+Floorplan and pins
+~~~~~~~~~~~~~~~~~~
+
+The grade keeps the 1.0 outline, macro groups, blockages, taps and grid
+(``flow/g1100_floorplan.tcl`` runs the 1.0 floorplan script first). No class
+of path at 0.909 ns runs into or out of the macros with less than 50 ps, so
+there is nothing to gain from moving them.
+
+The pin placer of the 1.0 floorplan follows the cells, so the same script on
+the grade's netlist could move pins. The grade therefore takes every signal
+pin's layer and box from the 1.0 final layout: ``flow/g1100_pins.tsv`` is
+written from the 1.0 final DEF by ``scripts/pins_from_def.py``
+(``make g1100-pins``), and ``make check-g1100-pins`` fails when the rebuilt
+1.0 DEF gives another table. The supply pins come from the grid, which is the
+same. The sign-off's frozen check compares ports, pins, pin order and outline
+with the 1.0 final DEF.
+
+The band's centre holds the sampler's 96-entry key buffer and its draw tree.
+With the spare cells in, global routing left one horizontal gcell edge there
+one track over its adjusted capacity (run R14, trial B). Keeping more of M4's
+tracks moved the overflow elsewhere (trial C), while a placement density of
+0.60 instead of 0.62 spread the centre and left none (trial D), so the grade
+places at 0.60.
+
+Spare cells
+~~~~~~~~~~~
+
+The 1.x layout has no spare cells. The grade places 48 groups on a grid of 12
+columns and 4 rows over the band between the macro groups
+(``flow/g1100_spares.tcl``), after the timing-driven placement and before
+repair and legalization. Each group has nine cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Cell
+     - Use
+   * - ``TIELOx1``
+     - ties every input of the group low
+   * - ``NAND2x1``, ``NOR2x1``, ``INVx1``, ``BUFx2``
+     - gates and a buffer
+   * - ``AOI21x1``, ``AOI22x1``
+     - AND-OR-invert
+   * - ``AO22x1``
+     - a 2:1 mux with the group's inverter on the select; the kit has no mux
+       cell
+   * - ``SDFHx1``
+     - a scan flop, D, SI and SE tied low
+
+That is 432 cells, about 0.65% of the block. Group ``g`` (``spare_gg_*``,
+numbered by row from the south-west) sits at column ``c = g mod 12`` and row
+``r = g div 12``. Its first cell is placed at x = 64.20 + (c + 0.25) x 20.305 um
+and y = 1.08 + (r + 0.5) x 22.14 um, the others to its east, and legalization
+moves each to the nearest free sites. The columns thus start at 69.28,
+89.58, ... 292.63 um and the rows at 12.15, 34.29, 56.43 and 78.57 um.
+
+Repair may neither size nor remove the spare gates (``set_dont_touch``). The
+spare flops stay free for the tree builder, which stops on a dont-touch sink.
+Each flop's clock pin is joined to ``clk`` before the tree is built, so the
+tree puts it on the nearest ungated leaf, and no register clock pin is left
+unclocked. The spare flops stay off the scan chains, because a chain through
+them would change when a later change takes a spare flop into use. The
+floorplan check lists them (``--spares 'spare_*_flop'``) and checks that each
+is off the chains, tied low and clocked from ``clk``.
+
+A metal-only change takes a group's cells into use by taking their inputs off
+the tie net and wiring them to the new logic, on the metal layers only.

@@ -28,7 +28,7 @@ foreach line $lines {
   $bpin setPlacementStatus PLACED
   incr placed
 }
-set ports [llength [lsearch -all -not [lmap bterm [$block getBTerms] {[$bterm getSigType]}] {[PG]*}]]
+set ports [llength [lsearch -all -not [lmap bterm [$block getBTerms] {$bterm getSigType}] {[PG]*}]]
 if {$placed != $ports} {
   error "$placed pins in $::env(PIN_FILE) for $ports signal ports"
 }

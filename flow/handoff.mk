@@ -23,9 +23,9 @@ HANDOFF_CORNER_LIBS = $$(case $$corner in (slow) echo '$(LIB_FILES)';; (fast) ec
         handoff-views
 .NOTPARALLEL: handoff
 
-# The views are those of release 1.1 (the ECO run) unless HANDOFF_RUN names another run, such as
-# current for release 1.0.
-HANDOFF_RUN ?= eco1
+# The views are those of the grade (release 2.0) unless HANDOFF_RUN names another run: eco1 for
+# release 1.1, current for release 1.0. Each run's modes take its own SDC pair.
+HANDOFF_RUN ?= g1100
 ifeq ($(RUN),$(HANDOFF_RUN))
 handoff: handoff-start handoff-sdc handoff-sdc-check handoff-liberty handoff-abstract handoff-copy handoff-reports \
   handoff-views
@@ -45,12 +45,12 @@ handoff-start:
 handoff-sdc:
 	@for mode in $(HANDOFF_MODES); do \
 	  $(STAGE) --name handoff-sdc-$$mode --stamp $(HANDOFF_WORK)/.stamp-sdc-$$mode --log $(HANDOFF_WORK)/sdc_$$mode.log \
-	    --inputs $(FINAL_DB) $(CURDIR)/constraints/$$mode.sdc flow/handoff_sdc.tcl flow/handoff_slack.tcl flow/corners.tcl \
+	    --inputs $(FINAL_DB) $(CURDIR)/constraints/$(HANDOFF_SDC_PREFIX)$$mode.sdc flow/handoff_sdc.tcl flow/handoff_slack.tcl flow/corners.tcl \
 	    --outputs $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/sdc/$(DESIGN_NAME)_$${mode}_$(corner).sdc \
 	      $(HANDOFF_WORK)/sdc_$${mode}_$(corner)_model.sdc) $(HANDOFF_WORK)/sdc_$${mode}_reference.tsv \
 	      $(HANDOFF_WORK)/sdc_$${mode}_ports.tsv \
 	    $(HANDOFF_FAIL_ON) \
-	    -- $(HANDOFF_ENV) MODE=$$mode MODE_SDC=$(CURDIR)/constraints/$$mode.sdc HANDOFF_SDC_DIR=$(HANDOFF_DIR)/sdc \
+	    -- $(HANDOFF_ENV) MODE=$$mode MODE_SDC=$(CURDIR)/constraints/$(HANDOFF_SDC_PREFIX)$$mode.sdc HANDOFF_SDC_DIR=$(HANDOFF_DIR)/sdc \
 	      $(PNR_COMMAND) flow/handoff_sdc.tcl || exit 1; \
 	done
 
@@ -65,7 +65,7 @@ handoff-sdc-check:
 	    --outputs $(HANDOFF_WORK)/sdc_check_$${mode}_$$corner.tsv $(HANDOFF_WORK)/sdc_check_ports_$${mode}_$$corner.tsv \
 	    $(HANDOFF_FAIL_ON) \
 	    -- $(HANDOFF_ENV) MODE=$$mode CORNER=$$corner CORNER_LIB_FILES="$(HANDOFF_CORNER_LIBS)" \
-	      MODE_SDC=$(CURDIR)/constraints/$$mode.sdc HANDOFF_SDC=$(HANDOFF_DIR)/sdc/$(DESIGN_NAME)_$${mode}_$$corner.sdc \
+	      MODE_SDC=$(CURDIR)/constraints/$(HANDOFF_SDC_PREFIX)$$mode.sdc HANDOFF_SDC=$(HANDOFF_DIR)/sdc/$(DESIGN_NAME)_$${mode}_$$corner.sdc \
 	      HANDOFF_REFERENCE=$(HANDOFF_WORK)/sdc_$${mode}_reference.tsv \
 	      HANDOFF_PORT_REFERENCE=$(HANDOFF_WORK)/sdc_$${mode}_ports.tsv \
 	      HANDOFF_COMPARISON=$(HANDOFF_WORK)/sdc_check_$${mode}_$$corner.tsv \

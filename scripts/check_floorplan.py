@@ -263,7 +263,7 @@ def check_layers(report, design, settings):
                      f'{supply} pins on {" ".join(sorted(layers)) or "no layer"}')
 
 
-def check_chains(report, design, masters):
+def check_chains(report, design, masters, spare_pattern):
     drivers = {}
     pin_net = {}
     for net, terms in design['nets'].items():
@@ -339,7 +339,16 @@ def check_chains(report, design, masters):
         for flop in chain:
             on_chain[flop] = index
     synchronizers = {f for f in flops if SYNCHRONIZER.search(f)}
-    missing = sorted(flops - synchronizers - set(on_chain))
+    # Spare flops stay off the chains with D, SI and SE tied, and take clk from the tree.
+    spares = {f for f in flops if spare_pattern and fnmatch.fnmatchcase(f, spare_pattern)}
+    if spare_pattern:
+        loose = sorted(flop for flop in spares if flop in on_chain or clock_of(flop) != 'clk' or any(
+            not re.match(r'TIELO', design['components'].get(drivers.get(pin_net.get((flop, pin)), ('',))[0], ('',))[0])
+            for pin in ('D', 'SI', 'SE')))
+        report.check('spare flops', spares and not loose,
+                     f'{len(spares)} spare flops off the chains, tied low and clocked from clk'
+                     + (f', first fault at {loose[0]}' if loose else ''))
+    missing = sorted(flops - synchronizers - spares - set(on_chain))
     report.check('flops on chains', not missing,
                  f'{len(on_chain)} of {len(flops - synchronizers)} flops outside the synchronizers are on a chain'
                  + (f', first missing {missing[0]}' if missing else ''))
@@ -354,6 +363,7 @@ def main():
     parser.add_argument('--netlist', required=True, help='synthesized netlist')
     parser.add_argument('--lef', nargs='+', required=True)
     parser.add_argument('--config', default='flow/config.mk')
+    parser.add_argument('--spares', help='instance names of the spare flops, with * as wildcard')
     args = parser.parse_args()
 
     masters = read_lef(args.lef)
@@ -367,7 +377,7 @@ def main():
     check_keep_outs(report, design, masters, macros, core)
     check_pins(report, design, core)
     check_layers(report, design, read_settings(args.config))
-    check_chains(report, design, masters)
+    check_chains(report, design, masters, args.spares)
     print(f'{report.failed} checks failed')
     sys.exit(1 if report.failed else 0)
 

@@ -10,6 +10,8 @@ CHECKER = os.path.join(os.path.dirname(__file__), '..', '..', 'scripts', 'check_
 
 def run(def_file, args):
     command = [sys.executable, CHECKER, '--def', def_file, '--netlist', args.netlist, '--lef', *args.lef]
+    if args.spares:
+        command += ['--spares', args.spares]
     result = subprocess.run(command, capture_output=True, text=True)
     return result.returncode, result.stdout
 
@@ -20,6 +22,7 @@ def main():
     parser.add_argument('--netlist', required=True)
     parser.add_argument('--lef', nargs='+', required=True)
     parser.add_argument('--work', required=True)
+    parser.add_argument('--spares', help='spare flops, as for the check')
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
 
@@ -45,6 +48,27 @@ def main():
         ('turned macro fails the check', bad_status == 1),
         ('turned macro is named', len(caught) == 1),
     ]
+
+    # ONE SPARE FLOP WITH ITS SCAN INPUT ON scan_en
+    if args.spares:
+        good_spares = [line for line in output.splitlines() if line.startswith('PASS spare flops')]
+        pattern = re.escape(args.spares).replace(r'\*', r'\S*')
+        pin = re.search(r'\( (' + pattern + r') SI \)', text)
+        if not pin:
+            sys.exit('the layout has no spare flop to rewire')
+        loose = text.replace(pin.group(0), '', 1)
+        loose, count = re.subn(r'(\n\s*- scan_en \( PIN scan_en \))', r'\1 ' + pin.group(0).replace('\\', '\\\\'), loose, count=1)
+        if count != 1:
+            sys.exit('the layout has no scan_en net to rewire a spare flop to')
+        bad_def = os.path.join(args.work, 'loose_spare.def')
+        with open(bad_def, 'w') as handle:
+            handle.write(loose)
+        bad_status, bad_output = run(bad_def, args)
+        results += [
+            ('good layout passes the spare flops', len(good_spares) == 1),
+            ('spare flop on scan_en fails the check', bad_status == 1
+             and any(line.startswith('FAIL spare flops') for line in bad_output.splitlines())),
+        ]
     for name, ok in results:
         print(f'{"PASS" if ok else "FAIL"} {name}')
     failed = sum(not ok for _, ok in results)
