@@ -1,6 +1,7 @@
 include flow/config.mk
 include tools/tools.mk
 include flow/g1100.mk
+include tools/g1100.mk
 
 RUN ?= current
 RUN_DIR := $(CURDIR)/build/flow/$(RUN)
@@ -96,12 +97,12 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 check-floorplan: place
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --netlist $(SYNTH_NETLIST) --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
-	  $(if $(SPARE_FLOPS),--spares '$(SPARE_FLOPS)')
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --netlist $(SYNTH_NETLIST) --lef $(SC_LEF) $(ADDITIONAL_LEFS)
 
 test-check-floorplan: place
 	python3 tests/floorplan/test_check_floorplan.py --def $(PLACED_DEF) --netlist $(SYNTH_NETLIST) \
-	  --lef $(SC_LEF) $(ADDITIONAL_LEFS) --work $(RUN_DIR)/tests $(if $(SPARE_FLOPS),--spares '$(SPARE_FLOPS)')
+	  --lef $(SC_LEF) $(ADDITIONAL_LEFS) --work $(RUN_DIR)/tests \
+	  $(if $(SPARE_CHECK_DEF),--spares '$(SPARE_FLOPS)' --spare-def $(SPARE_CHECK_DEF))
 
 test-flow-checks:
 	tests/flow/test_flow_checks.sh
@@ -131,16 +132,21 @@ GLOBAL_ROUTE_DB := $(GLOBAL_ROUTE_DIR)/$(DESIGN_NAME).odb
 ROUTE_SETTINGS := TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES FAST_LIB_FILES DONT_USE_CELLS MIN_ROUTING_LAYER \
   MAX_ROUTING_LAYER MIN_CLOCK_LAYER TAP_CELL_NAME FILL_CELLS RCX_RULES ROUTE_CHECK_TCL
 
-global-route: cts
+# A run may put a step of its own between the tree and global routing (GLOBAL_ROUTE_AFTER), whose
+# database global routing then starts from (GLOBAL_ROUTE_FROM).
+GLOBAL_ROUTE_AFTER ?= cts
+GLOBAL_ROUTE_FROM ?= $(CTS_DB)
+
+global-route: $(GLOBAL_ROUTE_AFTER)
 	@mkdir -p $(GLOBAL_ROUTE_DIR)
 	$(STAGE) --name global-route --stamp $(GLOBAL_ROUTE_DIR)/.stamp --log $(GLOBAL_ROUTE_DIR)/global_route.log \
-	  --inputs $(CTS_DB) $(SDC_FILE) flow/global_route.tcl flow/corners.tcl flow/report.tcl flow/report_clocks.tcl \
+	  --inputs $(GLOBAL_ROUTE_FROM) $(SDC_FILE) flow/global_route.tcl flow/corners.tcl flow/report.tcl flow/report_clocks.tcl \
 	    flow/supply_check.tcl \
 	  --settings $(ROUTE_SETTINGS) ROUTING_LAYER_ADJUSTMENTS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_CELLS \
 	    HOLD_BUFFER_PERCENT \
 	  --outputs $(GLOBAL_ROUTE_DB) $(GLOBAL_ROUTE_DIR)/$(DESIGN_NAME).def \
 	  --fail-on 'WARNING STA-[0-9]+\] .* not found' \
-	  -- env CTS_DB=$(CTS_DB) RESULTS_DIR=$(GLOBAL_ROUTE_DIR) REPORTS_DIR=$(GLOBAL_ROUTE_DIR) \
+	  -- env CTS_DB=$(GLOBAL_ROUTE_FROM) RESULTS_DIR=$(GLOBAL_ROUTE_DIR) REPORTS_DIR=$(GLOBAL_ROUTE_DIR) \
 	       $(PNR_COMMAND) flow/global_route.tcl
 	@cat $(GLOBAL_ROUTE_DIR)/summary.txt
 
@@ -299,7 +305,7 @@ vt-util:
 
 clock-report:
 	@mkdir -p $(OWN_REPORTS) && rm -f $(OWN_REPORTS)/clock_report.txt
-	$(TIMING_ENV) CLOCK_REPORT=$(OWN_REPORTS)/clock_report.txt $(PNR_COMMAND) scripts/clock_report.tcl \
+	$(TIMING_ENV) CLOCK_REPORT=$(OWN_REPORTS)/clock_report.txt SPARE_FLOPS='$(SPARE_FLOPS)' $(PNR_COMMAND) scripts/clock_report.tcl \
 	  > $(OWN_REPORTS)/clock_report.log 2>&1 || { tail -3 $(OWN_REPORTS)/clock_report.log; exit 1; }
 	@cat $(OWN_REPORTS)/clock_report.txt
 
@@ -331,9 +337,20 @@ path-classes:
 	  > $(OWN_REPORTS)/$(PATH_CLASSES).log 2>&1 || { tail -3 $(OWN_REPORTS)/$(PATH_CLASSES).log; exit 1; }
 	@cat $(OWN_REPORTS)/$(PATH_CLASSES).txt
 
+# Spare flops and scan chains on the stage's DEF, for a run with spare flops (SPARE_FLOPS), and the
+# check's failing case on the same DEF.
+.PHONY: check-spares test-check-spares
+check-spares:
+	python3 scripts/check_floorplan.py --chains-only --def $(VT_DEF) --netlist $(SYNTH_NETLIST) \
+	  --lef $(SC_LEF) $(ADDITIONAL_LEFS) --spares '$(SPARE_FLOPS)'
+
+test-check-spares:
+	$(MAKE) --no-print-directory test-check-floorplan SPARE_CHECK_DEF=$(VT_DEF)
+
 # The stage is chosen once, so that a stage that the flow finishes meanwhile does not split the checks.
+PROJECT_CHECKS ?= scan-shift vt-util clock-report stall-broadcast hold-cells
 project-checks:
-	@failed=; for check in scan-shift vt-util clock-report stall-broadcast hold-cells; do \
+	@failed=; for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check OWN_STAGE_DIR=$(OWN_STAGE_DIR) || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "project checks failed:$$failed" >&2; exit 1; fi; \
 	echo "project checks passed on $(OWN_STAGE_DIR)"

@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before the RTL was written, by
 working concrete cases through it. A second reading of the plan added the cases
 S1 to S6, the closure of the layout added C1 to C9, and the review of the
-release 1.1 change request (ECO 1) added E1 to E5 and the rows after them. Each row gives the failing case, its severity, what the
+release 1.1 change request (ECO 1) added E1 to E5 and the rows after them, and the plan
+of the 1,100 MHz grade (release 2.0) added G1 to G5, with G6 and the rows after
+them from working its cases through the first layouts. Each row gives the failing case, its severity, what the
 specification now says, and the testbench run or flow run that covers it. The
 runs are the plusargs of the testbench (``+test=NAME``) and the records in
 ``runs/``.
@@ -287,3 +289,122 @@ runs are the plusargs of the testbench (``+test=NAME``) and the records in
        chain would fail on a flop on the wrong clock. The encoding of
        ``phase_q`` that the patch assumes is proved by the equivalence check.
      - scan shift of the ECO netlist; equivalence in ``sablefish_eco1``
+   * - G1
+     - The ``wr_extra`` input into ``u_writer`` had +35.5 ps at 1.0 GHz and
+       loses 45.5 ps of budget at 0.909 ns. Moving its hold fix into the
+       capture clock costs as much setup at SS as it saves (a capture clock
+       earlier by d at FF is about 1.66 d earlier at SS, a delay cell of d at
+       FF costs about 1.73 d at SS). The 1.1 layout reads -15.3 ps at 0.909 ns.
+     - high
+     - The max path itself is shortened: synthesis at 0.909 ns and repair
+       after the tree. The hold fix stays in the data path.
+     - R14 measurement; sign-off slack of the grade, ``wr_extra`` +52.9 ps
+       at SS and +26.7 ps hold at FF in R15, with one delay cell (the port's
+       own buffer)
+   * - G2
+     - Spare flops with every input tied leave a register clock pin
+       unclocked (constrained check) and a flop off every chain (the
+       floorplan check's chain test).
+     - medium
+     - Spare flops are clocked from the nearest ungated ``clk`` leaf, with
+       D, SI and SE tied low, and are listed out of the chains with the
+       reason (Spare cells in the plan).
+     - constrained check of the grade's sign-off; ``make check-spares`` and
+       its failing case (a spare flop's SI on ``scan_en``); scan shift of
+       every chain
+   * - G3
+     - Every setting that the grade needs lived in a file that the 1.0 build
+       reads (the SDCs' 1,000 ps and budgets, the tree and pin scripts), and
+       the pin positions follow the cell placement.
+     - medium
+     - The 1.0 and 1.1 build files and sign-off configurations are locked.
+       The grade has its own SDC pair, make include and scripts, and takes
+       its pins from the 1.0 final layout.
+     - lock check in CI; frozen ports, pins, pin order and outline in the
+       grade's sign-off; ``make check-g1100-pins``; the 1.0 and 1.1 final
+       DEFs against their checksums (``make check-release-defs``)
+   * - G4
+     - CI took 19.5 of its 20 minutes, and the grade's flow, equivalence,
+       early and floorplan checks on top of 1.0's would overrun it.
+     - medium
+     - The release 1.1 sources' function checks run once, on the grade's
+       configuration. CI's flow steps run on the grade. The 1.0 and 1.1
+       flow steps leave CI, since their inputs are locked and ``make
+       signoff`` builds and signs them off.
+     - CI time in the grade's run record
+   * - G5
+     - The first power goal, 62.0 mW, was under the plan's own estimate
+       (53.85 mW x 1.1 x 1.05 = 62.2 mW).
+     - medium
+     - 65 mW: 53.9 mW scaled to the clock (59.2 mW) plus 10% for faster
+       cells and the spare cells.
+     - power check of the grade's sign-off
+   * - G6
+     - The clock report requires ``scan_en`` to reach every SE pin. The spare
+       flops' SE pins are tied low, so the grade's project checks fail on
+       its first routed layout ("scan_en does not reach 48 of 16936 SE
+       pins").
+     - high
+     - The clock report counts the spare flops (``SPARE_FLOPS``) apart and
+       fails when one of them has SE not tied low.
+     - ``make own-checks-g1100``
+   * - G7
+     - Clocked from ``clk`` ahead of the tree, the spare flops got 16 leaves
+       of their own (33 of the 48 flops), and one of them, carrying
+       ``spare_46_flop`` and ``spare_47_flop`` only, became the tap of the
+       three east SRAM clocks. Every macro lagged its launching registers by
+       up to 54 ps at FF in the first round of the SRAM clock step, and the
+       SRAM pins took 820 hold cells, against 309 in release 1.1.
+     - medium
+     - The spare flops are made once the tree stands, beside their groups,
+       each on the ungated leaf whose buffer lies nearest
+       (``flow/g1100_spare_flops.tcl``).
+     - hold cells by class before and after (run R16)
+   * - G8
+     - The plan's budget column gave 424 ps inside the block from the write
+       port. The input delay counts from the mean clock arrival with no
+       common-path credit, so the clock derates and the capture register's
+       place below the mean take about 53 ps and the setup time 16 ps:
+       ``wr_extra`` had 355.8 ps on trial D. The SRAM's read arc is 240 ps
+       with the SDC's derate, not 218 ps.
+     - low
+     - The plan gives the budget with what it leaves out, and says that
+       port paths rely on repair after the tree, since synthesis sees ideal
+       clocks.
+     - R14 trial D, ``wr_extra`` to ``u_writer.next_half``
+   * - G9
+     - The plan named the congestion fix as more M4 tracks, which the build
+       did not use and which left an overflow in trial C. By the router's
+       last count (GRT-9010) every trial, and release 1.0, keeps a few gcell
+       edges over the adjusted capacity, while the flow's counter of the
+       congestion report reads 0 for trial D.
+     - low
+     - The plan names placement density 0.60, with the 1.0 layer
+       adjustments, and the flow's counter (usage over capacity in the
+       congestion report) as the criterion.
+     - R14 trials B to D; detailed route of the grade with 0 violations
+   * - G10
+     - The plan said repair swaps Vt on failing paths only. The logs show
+       8,842 cells resized after the tree and 6,826 after global routing,
+       most of them on paths that meet timing.
+     - low
+     - The plan says what repair does. The SLVT share stays far under its
+       limit.
+     - ``make vt-util`` (SLVT 4.2% of the cells in R15)
+   * - G11
+     - The spare-cell script stepped each gate by its own width, so the
+       inverter overlapped the NOR2 and the flop the AO22 until
+       legalization.
+     - low
+     - Each cell starts at the previous cell's east edge.
+     - the grade's placed DEF, spare cells within a few um of their sites
+   * - G12
+     - The SRAM clock step of the tree script (``flow/cts.tcl``) does not
+       check the lead after its second and last move, so a macro still
+       behind its registers passes unseen until hold repair pays for it.
+     - low
+     - Not mended: ``flow/cts.tcl`` is a locked file of the 1.0 build. The
+       grade reads the SRAM pins' hold and their delay cells in the hold
+       cell report, and the SRAM clocks lead their registers by 16.8 to
+       31.8 ps at FF at global route on trial D.
+     - ``make hold-cells``, SRAM class

@@ -770,13 +770,15 @@ FIFO full flag (stall), a lane at either end, and the rest.
      - Plan
    * - Port paths
      - 909 - 30 ps less the port's budget: 515 ps inside the block from a
-       head input, 424 ps from the write port, 470 ps from ``tok_ready``
+       head input, 424 ps from the write port, 470 ps from ``tok_ready``,
+       less the capture flop's setup time and the clock derates (below)
      - 8 endpoints fail, worst -15.3 ps (``wr_extra`` to
        ``u_writer.pin[72]``), TNS -84.5 ps
      - Synthesis at 0.909 ns and repair shorten the max path itself
        (review row G1). The port's hold cells stay.
    * - SRAM paths
-     - 879 ps less the macro's 218 ps clock-to-output on reads
+     - 879 ps less the macro's clock-to-output on reads, 218 ps in its view
+       and 240 ps with the SDC's 10% derate
      - none within 50 ps
      - none
    * - Key broadcast
@@ -802,19 +804,28 @@ FIFO full flag (stall), a lane at either end, and the rest.
      - none fails; worst +8.2 ps (port), +8.3 ps (register to register)
      - Repair keeps 7 ps and the ECO 8 ps, as in 1.0.
 
+A port path gets less than the table's figure. The input delay counts from
+the mean clock arrival at the registers, which earns no common-path credit,
+so the 5% derates on the mean latency (about 370 ps at SS) take about 37 ps,
+and a capture register below the mean takes its distance from it. On trial D
+of run R14, ``wr_extra`` to ``u_writer.next_half`` had 355.8 ps inside the
+block instead of 424 ps. Synthesis sees ideal clocks and none of this, so
+the port paths rely on repair after the tree.
+
 Every failing class is one that synthesis at the grade's clock and repair can
-close, and no class needs an exception or a macro move. The first placement
-at 0.909 ns bore this out: +22.2 ps at placement and +22.1 ps at global
-route, with the key broadcast at +30.4 ps and ``wr_extra`` no longer among the
-failing ports (run R14, trial A).
+close, and no class needs an exception or a macro move. The first layouts at
+0.909 ns bore this out. Trial D of run R14, which has the grade's settings,
+read +33.2 ps at placement, +16.5 ps after the tree and +22.6 ps at global
+route, with the key broadcast at +28.6 ps and ``wr_extra`` at +50.7 ps.
 
 Vt and sizing
 ~~~~~~~~~~~~~
 
 Synthesis maps to LVT first and uses SLVT where a path needs it. Flops,
 clock gates and clock buffers stay LVT, as in 1.0. The repairs after the tree
-and after global routing size cells, add buffers and swap Vt on failing paths
-only. The SLVT share is measured by ``make vt-util`` (limit 32% of the cells)
+and after global routing size cells, add buffers and swap Vt. They aim at a
+setup margin of 10 ps, so most of the cells that they resize (8,842 after the
+tree in the first layout) lie on paths that already meet the clock. The SLVT share is measured by ``make vt-util`` (limit 32% of the cells)
 and the power that it costs by the sign-off's power check (goal 65 mW).
 
 Floorplan and pins
@@ -836,10 +847,17 @@ with the 1.0 final DEF.
 
 The band's centre holds the sampler's 96-entry key buffer and its draw tree.
 With the spare cells in, global routing left one horizontal gcell edge there
-one track over its adjusted capacity (run R14, trial B). Keeping more of M4's
-tracks moved the overflow elsewhere (trial C), while a placement density of
-0.60 instead of 0.62 spread the centre and left none (trial D), so the grade
-places at 0.60.
+with its usage over its capacity in the congestion report, the flow's
+criterion (run R14, trial B). Keeping more of M4's tracks moved the overflow
+elsewhere (trial C), while a placement density of 0.60 instead of 0.62 spread
+the centre and left none (trial D), so the grade places at 0.60. Later
+layouts, with the spare flops made after the tree and the tree's tighter skew
+bound, again left one edge over in the same row, at the M8 strap pair whose
+via stacks cross it. Keeping all of M6's tracks, or more of M4's, did not
+clear it. M2 keeps 0.15 of its tracks back instead of 0.25, which did (run
+R16). The router's own last count (GRT-9010) still has a few edges over the
+adjusted capacity in every layout and in release 1.0, each with free tracks.
+Detailed routing of the grade ends with no violation.
 
 Spare cells
 ~~~~~~~~~~~
@@ -874,14 +892,18 @@ and y = 1.08 + (r + 0.5) x 22.14 um, the others to its east, and legalization
 moves each to the nearest free sites. The columns thus start at 69.28,
 89.58, ... 292.63 um and the rows at 12.15, 34.29, 56.43 and 78.57 um.
 
-Repair may neither size nor remove the spare gates (``set_dont_touch``). The
-spare flops stay free for the tree builder, which stops on a dont-touch sink.
-Each flop's clock pin is joined to ``clk`` before the tree is built, so the
-tree puts it on the nearest ungated leaf, and no register clock pin is left
-unclocked. The spare flops stay off the scan chains, because a chain through
-them would change when a later change takes a spare flop into use. The
-floorplan check lists them (``--spares 'spare_*_flop'``) and checks that each
-is off the chains, tied low and clocked from ``clk``.
+Repair may neither size nor remove the spare gates (``set_dont_touch``).
+The spare flops' clock pins stay open until the tree stands. Then each spare
+flop joins the ungated leaf whose buffer lies nearest
+(``flow/g1100_spare_clocks.tcl``, between the tree and global routing), so
+that no register clock pin is left unclocked. Joined to ``clk`` ahead of the
+tree, the spare flops had made 16 leaves of their own, and one of these
+became the tap of the three east SRAM clocks (review row G7). The spare flops
+stay off the scan chains, because a chain through them would change when a
+later change takes a spare flop into use. The floorplan check lists them
+(``--spares 'spare_*_flop'``) and checks that each is off the chains, tied
+low and clocked from ``clk``. The clock report counts their tied SE pins
+apart.
 
 A metal-only change takes a group's cells into use by taking their inputs off
 the tie net and wiring them to the new logic, on the metal layers only.

@@ -1,9 +1,7 @@
 # SPARE CELLS
-# Groups of spare gates and one spare scan flop, on a grid of SPARE_COLUMNS by SPARE_ROWS sites over
-# the band between the macro groups, for later metal-only changes. Every gate input and the flop's D,
-# SI and SE are tied low by the group's own tie cell. The flop's clock pin joins clk ahead of the tree,
-# so that the tree puts it on the nearest ungated leaf; it stays off the scan chains, since its
-# scan pins are tied.
+# Groups of spare gates on a grid of SPARE_COLUMNS by SPARE_ROWS sites over the band between the
+# macro groups, for later metal-only changes. Every gate input is tied low by the group's own tie
+# cell. Each group's spare flop comes once the tree stands (flow/g1100_spare_flops.tcl).
 set block [ord::get_db_block]
 set db [ord::get_db]
 set core [$block getCoreArea]
@@ -21,19 +19,7 @@ set columns $::env(SPARE_COLUMNS)
 set rows $::env(SPARE_ROWS)
 set pitch_x [expr {($band_urx - $band_llx) / $columns}]
 set pitch_y [expr {([$core yMax] - [$core yMin]) / $rows}]
-set clock_net [[$block findBTerm clk] getNet]
 
-proc spare_cell {block master name low x y} {
-  set inst [odb::dbInst_create $block $master $name]
-  foreach pin [$inst getITerms] {
-    if {[$pin isInputSignal] && [[$pin getMTerm] getName] ne "CLK"} {
-      $pin connect $low
-    }
-  }
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  return $inst
-}
 
 set group 0
 set gates {}
@@ -48,17 +34,24 @@ for {set row 0} {$row < $rows} {incr row} {
     $tie setLocation $x $y
     $tie setPlacementStatus PLACED
     lappend gates ${prefix}_tie
+    set x [expr {$x + [[$tie getMaster] getWidth]}]
     foreach name $::env(SPARE_GATES) {
       set master [$db findMaster $name]
+      set gate ${prefix}_[string tolower [lindex [split $name _] 0]]
+      set inst [odb::dbInst_create $block $master $gate]
+      foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal]} {
+          $pin connect $low
+        }
+      }
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      lappend gates $gate
       set x [expr {$x + [$master getWidth]}]
-      spare_cell $block $master ${prefix}_[string tolower [lindex [split $name _] 0]] $low $x $y
-      lappend gates ${prefix}_[string tolower [lindex [split $name _] 0]]
     }
-    set flop [spare_cell $block [$db findMaster $::env(SPARE_FLOP)] ${prefix}_flop $low $x $y]
-    [$flop findITerm CLK] connect $clock_net
     incr group
   }
 }
-# Repair may neither size nor remove the gates. The flops stay free for the tree builder.
+# Repair may neither size nor remove the gates.
 set_dont_touch $gates
-puts "SPARES $group groups of [llength $::env(SPARE_GATES)] gates and a flop, [expr {$group * ([llength $::env(SPARE_GATES)] + 2)}] cells"
+puts "SPARES $group groups of [llength $::env(SPARE_GATES)] gates and a tie cell, [expr {$group * ([llength $::env(SPARE_GATES)] + 1)}] cells"

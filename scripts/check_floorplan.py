@@ -111,7 +111,8 @@ def read_def(path):
     for entry in re.split(r';\s*\n', section):
         match = re.match(r'\s*-\s+(\S+)', entry)
         if match:
-            terms = re.findall(r'\(\s*(\S+)\s+(\S+)\s*\)', entry)
+            # The connections come ahead of the first '+'; a routed DEF's wires follow it.
+            terms = re.findall(r'\(\s*(\S+)\s+(\S+)\s*\)', entry.split(' + ', 1)[0].split('\n+', 1)[0])
             design['nets'][unescape(match.group(1))] = [(unescape(a), b) for a, b in terms]
     return design
 
@@ -364,6 +365,8 @@ def main():
     parser.add_argument('--lef', nargs='+', required=True)
     parser.add_argument('--config', default='flow/config.mk')
     parser.add_argument('--spares', help='instance names of the spare flops, with * as wildcard')
+    parser.add_argument('--chains-only', action='store_true',
+                        help='only the scan chains and spare flops, for a layout after the tree')
     args = parser.parse_args()
 
     masters = read_lef(args.lef)
@@ -372,11 +375,12 @@ def main():
     if unknown:
         sys.exit(f'no LEF for {", ".join(sorted(unknown))}')
     report = Report()
-    core = check_outline(report, design, masters, args.netlist)
-    macros = check_macros(report, design, masters, core)
-    check_keep_outs(report, design, masters, macros, core)
-    check_pins(report, design, core)
-    check_layers(report, design, read_settings(args.config))
+    if not args.chains_only:
+        core = check_outline(report, design, masters, args.netlist)
+        macros = check_macros(report, design, masters, core)
+        check_keep_outs(report, design, masters, macros, core)
+        check_pins(report, design, core)
+        check_layers(report, design, read_settings(args.config))
     check_chains(report, design, masters, args.spares)
     print(f'{report.failed} checks failed')
     sys.exit(1 if report.failed else 0)

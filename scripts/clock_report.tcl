@@ -89,9 +89,20 @@ set binding [lsort [lmap {clock_name period} $shift_periods {
 unset_case_analysis [get_ports scan_en]
 set_input_delay 0 -clock clk [get_ports scan_en]
 
+# Spare flops keep SE tied low until a change takes them into use, so they are counted apart.
+set spare_pattern [expr {[info exists ::env(SPARE_FLOPS)] ? $::env(SPARE_FLOPS) : ""}]
+set spares 0
 set enable_pins {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {$spare_pattern ne "" && [string match $spare_pattern [$inst getName]]} {
+    set driver [[[$inst findITerm SE] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+      error "spare flop [$inst getName] has SE not tied low"
+    }
+    incr spares
+    continue
+  }
   if {[string match SDFH* $master]} {
     set kind "scan flops"
   } elseif {[string match ICG* $master]} {
@@ -159,6 +170,9 @@ if {$total_reached == 0} {
 set margin [expr {$shift_period - $worst_time}]
 puts $report [format "%-12s %6d %8d %9.1f  %s" all $total $total_reached $worst_time $worst_pin]
 puts $report [format "settling     %.1f ps against a shift period of %.1f ps, margin %.1f ps" $worst_time $shift_period $margin]
+if {$spare_pattern ne ""} {
+  puts $report "spares       $spares spare flops ($spare_pattern) with SE tied low, not counted"
+}
 close $report
 if {[llength $unreached] > 0} {
   error "scan_en does not reach [llength $unreached] of $total SE pins, first [lindex $unreached 0]"

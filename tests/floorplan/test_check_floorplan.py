@@ -8,11 +8,9 @@ import sys
 CHECKER = os.path.join(os.path.dirname(__file__), '..', '..', 'scripts', 'check_floorplan.py')
 
 
-def run(def_file, args):
+def run(def_file, args, extra=()):
     command = [sys.executable, CHECKER, '--def', def_file, '--netlist', args.netlist, '--lef', *args.lef]
-    if args.spares:
-        command += ['--spares', args.spares]
-    result = subprocess.run(command, capture_output=True, text=True)
+    result = subprocess.run(command + list(extra), capture_output=True, text=True)
     return result.returncode, result.stdout
 
 
@@ -23,6 +21,7 @@ def main():
     parser.add_argument('--lef', nargs='+', required=True)
     parser.add_argument('--work', required=True)
     parser.add_argument('--spares', help='spare flops, as for the check')
+    parser.add_argument('--spare-def', help='a layout after the tree, which has the spare flops')
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
 
@@ -50,7 +49,12 @@ def main():
     ]
 
     # ONE SPARE FLOP WITH ITS SCAN INPUT ON scan_en
+    # Spare flops are made after the tree, so this case takes a later layout (--spare-def).
     if args.spares:
+        spare_command = ['--spares', args.spares, '--chains-only']
+        status, output = run(args.spare_def, args, spare_command)
+        with open(args.spare_def) as handle:
+            text = handle.read()
         good_spares = [line for line in output.splitlines() if line.startswith('PASS spare flops')]
         pattern = re.escape(args.spares).replace(r'\*', r'\S*')
         pin = re.search(r'\( (' + pattern + r') SI \)', text)
@@ -63,7 +67,7 @@ def main():
         bad_def = os.path.join(args.work, 'loose_spare.def')
         with open(bad_def, 'w') as handle:
             handle.write(loose)
-        bad_status, bad_output = run(bad_def, args)
+        bad_status, bad_output = run(bad_def, args, spare_command)
         results += [
             ('good layout passes the spare flops', len(good_spares) == 1),
             ('spare flop on scan_en fails the check', bad_status == 1
