@@ -97,12 +97,13 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 check-floorplan: place
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --netlist $(SYNTH_NETLIST) --lef $(SC_LEF) $(ADDITIONAL_LEFS)
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --netlist $(SYNTH_NETLIST) --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  $(if $(SPARE_FLOPS),--spares '$(SPARE_FLOPS)')
 
 test-check-floorplan: place
 	python3 tests/floorplan/test_check_floorplan.py --def $(PLACED_DEF) --netlist $(SYNTH_NETLIST) \
 	  --lef $(SC_LEF) $(ADDITIONAL_LEFS) --work $(RUN_DIR)/tests \
-	  $(if $(SPARE_CHECK_DEF),--spares '$(SPARE_FLOPS)' --spare-def $(SPARE_CHECK_DEF))
+	  $(if $(SPARE_FLOPS),--spares '$(SPARE_FLOPS)' --spare-def $(or $(SPARE_CHECK_DEF),$(PLACED_DEF)))
 
 test-flow-checks:
 	tests/flow/test_flow_checks.sh
@@ -132,21 +133,16 @@ GLOBAL_ROUTE_DB := $(GLOBAL_ROUTE_DIR)/$(DESIGN_NAME).odb
 ROUTE_SETTINGS := TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES FAST_LIB_FILES DONT_USE_CELLS MIN_ROUTING_LAYER \
   MAX_ROUTING_LAYER MIN_CLOCK_LAYER TAP_CELL_NAME FILL_CELLS RCX_RULES ROUTE_CHECK_TCL
 
-# A run may put a step of its own between the tree and global routing (GLOBAL_ROUTE_AFTER), whose
-# database global routing then starts from (GLOBAL_ROUTE_FROM).
-GLOBAL_ROUTE_AFTER ?= cts
-GLOBAL_ROUTE_FROM ?= $(CTS_DB)
-
-global-route: $(GLOBAL_ROUTE_AFTER)
+global-route: cts
 	@mkdir -p $(GLOBAL_ROUTE_DIR)
 	$(STAGE) --name global-route --stamp $(GLOBAL_ROUTE_DIR)/.stamp --log $(GLOBAL_ROUTE_DIR)/global_route.log \
-	  --inputs $(GLOBAL_ROUTE_FROM) $(SDC_FILE) flow/global_route.tcl flow/corners.tcl flow/report.tcl flow/report_clocks.tcl \
+	  --inputs $(CTS_DB) $(SDC_FILE) flow/global_route.tcl flow/corners.tcl flow/report.tcl flow/report_clocks.tcl \
 	    flow/supply_check.tcl \
 	  --settings $(ROUTE_SETTINGS) ROUTING_LAYER_ADJUSTMENTS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_CELLS \
 	    HOLD_BUFFER_PERCENT \
 	  --outputs $(GLOBAL_ROUTE_DB) $(GLOBAL_ROUTE_DIR)/$(DESIGN_NAME).def \
 	  --fail-on 'WARNING STA-[0-9]+\] .* not found' \
-	  -- env CTS_DB=$(GLOBAL_ROUTE_FROM) RESULTS_DIR=$(GLOBAL_ROUTE_DIR) REPORTS_DIR=$(GLOBAL_ROUTE_DIR) \
+	  -- env CTS_DB=$(CTS_DB) RESULTS_DIR=$(GLOBAL_ROUTE_DIR) REPORTS_DIR=$(GLOBAL_ROUTE_DIR) \
 	       $(PNR_COMMAND) flow/global_route.tcl
 	@cat $(GLOBAL_ROUTE_DIR)/summary.txt
 

@@ -356,10 +356,13 @@ runs are the plusargs of the testbench (``+test=NAME``) and the records in
        up to 54 ps at FF in the first round of the SRAM clock step, and the
        SRAM pins took 820 hold cells, against 309 in release 1.1.
      - medium
-     - The spare flops are made once the tree stands, beside their groups,
-       each on the ungated leaf whose buffer lies nearest
-       (``flow/g1100_spare_flops.tcl``).
-     - hold cells by class before and after (run R16)
+     - Each SRAM clock is taken four levels above its leaf instead of two.
+       Keeping the spare grid 30 um from the band's ends did not help, since
+       the nearest real leaves lie 60 to 100 um from the east pins. Spare
+       flops joined to existing leaves after the tree were tried and
+       dropped: the ungated flop leaves are few, and some spare flops then
+       hung 150 um from their leaf with 131 ps of clock slew at SS.
+     - hold cells by class and the SRAM taps before and after (run R16)
    * - G8
      - The plan's budget column gave 424 ps inside the block from the write
        port. The input delay counts from the mean clock arrival with no

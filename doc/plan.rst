@@ -887,23 +887,36 @@ repair and legalization. Each group has nine cells:
 
 That is 432 cells, about 0.65% of the block. Group ``g`` (``spare_gg_*``,
 numbered by row from the south-west) sits at column ``c = g mod 12`` and row
-``r = g div 12``. Its first cell is placed at x = 64.20 + (c + 0.25) x 20.305 um
-and y = 1.08 + (r + 0.5) x 22.14 um, the others to its east, and legalization
+``r = g div 12``. The group's tie cell is placed at
+x = 64.20 + (c + 0.25) x 20.305 um and y = 1.08 + (r + 0.5) x 22.14 um, the
+gates and the flop to its east in the order of the table, and legalization
 moves each to the nearest free sites. The columns thus start at 69.28,
 89.58, ... 292.63 um and the rows at 12.15, 34.29, 56.43 and 78.57 um.
 
-Repair may neither size nor remove the spare gates (``set_dont_touch``).
-The spare flops' clock pins stay open until the tree stands. Then each spare
-flop joins the ungated leaf whose buffer lies nearest
-(``flow/g1100_spare_clocks.tcl``, between the tree and global routing), so
-that no register clock pin is left unclocked. Joined to ``clk`` ahead of the
-tree, the spare flops had made 16 leaves of their own, and one of these
-became the tap of the three east SRAM clocks (review row G7). The spare flops
-stay off the scan chains, because a chain through them would change when a
-later change takes a spare flop into use. The floorplan check lists them
-(``--spares 'spare_*_flop'``) and checks that each is off the chains, tied
-low and clocked from ``clk``. The clock report counts their tied SE pins
-apart.
+Repair may neither size nor remove the spare gates (``set_dont_touch``). The
+spare flops stay free for the tree builder, which stops on a dont-touch sink.
+Each flop's clock pin joins ``clk`` before the tree is built, so the tree
+puts it on an ungated leaf near it and no register clock pin is left
+unclocked. Most flops sit behind the 189 clock gates, so the ungated leaves
+are few, and where none is near, the tree builds a leaf for spare flops
+alone. Joining the spare flops to existing leaves after the tree was tried,
+but some then hung up to 150 um from their leaf, with 131 ps of clock slew
+at SS (run R16).
+
+A leaf of spare flops alone can be the one nearest to a macro's clock pin,
+above which the SRAM clock step taps that macro (Clock tree and hold). The
+ungated leaves nearest to the east macros lie 60 to 100 um from their pins,
+and from two levels above them the macros lagged their registers by up to
+72 ps at FF after the first move, so their pins took 820 delay cells (review
+row G7). The grade takes each SRAM clock four levels above its leaf
+(``CTS_MACRO_LEVELS`` = 4).
+
+The spare flops stay off the scan chains, because a chain through them would
+change when a later change takes a spare flop into use. The floorplan check
+lists them (``--spares 'spare_*_flop'``) and checks that each is off the
+chains, tied low and clocked from ``clk``, on the placed DEF in CI and on the
+final DEF among the project's checks (``make check-spares``). The clock
+report counts their tied SE pins apart.
 
 A metal-only change takes a group's cells into use by taking their inputs off
 the tie net and wiring them to the new logic, on the metal layers only.

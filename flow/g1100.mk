@@ -23,12 +23,12 @@ FLOORPLAN_INPUTS := flow/floorplan.tcl $(G1100_PIN_FILE)
 export PIN_FILE := $(abspath $(G1100_PIN_FILE))
 
 # PLACEMENT
-# Spare gates go in after the timing-driven placement (flow/g1100_spares.tcl), and a spare flop for
-# each group after the tree. 48 groups of seven gates, a tie cell and a scan flop make 432 cells,
-# about 0.65% of the block. The kit has no mux cell: AO22 with the group's inverter forms one.
+# Spare cells go in after the timing-driven placement (flow/g1100_spares.tcl). 48 groups of seven
+# gates, a tie cell and a scan flop make 432 cells, about 0.65% of the block. The kit has no mux
+# cell: AO22 with the group's inverter forms one.
 PLACE_SCRIPT := flow/g1100_place.tcl
 PLACE_INPUTS := flow/g1100_spares.tcl
-PLACE_EXTRA_SETTINGS := SPARE_COLUMNS SPARE_ROWS SPARE_GATES SPARE_TIE
+PLACE_EXTRA_SETTINGS := SPARE_COLUMNS SPARE_ROWS SPARE_GATES SPARE_FLOP SPARE_TIE
 # The sampler's key buffer and draw tree fill the band's centre. At the 1.0 density of 0.62 the
 # layout with spares left one horizontal gcell edge there a track over capacity at global route.
 export PLACE_DENSITY = 0.60
@@ -41,12 +41,14 @@ export SPARE_TIE = TIELOx1_ASAP7_75t_L
 export SPARE_FLOPS := spare_*_flop
 PROJECT_CHECKS := scan-shift vt-util clock-report stall-broadcast hold-cells check-spares test-check-spares
 
-# SPARE FLOPS
-# The spare flops are made once the tree stands, each on the ungated leaf nearest to its group. Made
-# ahead of the tree, they got leaves of their own, and one of them became the tap of three SRAM clocks.
-GLOBAL_ROUTE_AFTER := spare-flops
-GLOBAL_ROUTE_FROM = $(CTS_DIR)/$(DESIGN_NAME)_spare_flops.odb
 SIGNOFF_CONFIG := signoff/sablefish_g1100.toml
+
+# CLOCK TREE
+# The ungated leaves nearest to the macros' clock pins lie 60 to 100 um away, and from two levels
+# above them the east macros still lagged their registers by up to 72 ps at FF after the first move,
+# so each SRAM clock is taken four levels above its leaf (flow/cts.tcl). The SRAM pins then took
+# 375 delay cells instead of 820 at global route (run R16).
+export CTS_MACRO_LEVELS = 4
 
 # ROUTING
 # Every overflow left at global route lay in the band's centre row, where the sampler's key buffer
@@ -73,17 +75,6 @@ check-g1100-pins:
 	@mkdir -p $(G1100_DIR)
 	python3 scripts/pins_from_def.py build/flow/current/final/$(DESIGN_NAME).def --write $(G1100_DIR)/pins.tsv
 	diff $(G1100_PIN_FILE) $(G1100_DIR)/pins.tsv
-
-# SPARE FLOPS
-.PHONY: spare-flops
-spare-flops: cts
-	$(STAGE) --name spare-flops --stamp $(CTS_DIR)/.stamp-spare-flops --log $(CTS_DIR)/spare_flops.log \
-	  --inputs $(CTS_DB) flow/g1100_spare_flops.tcl flow/load.tcl \
-	  --settings SPARE_FLOP \
-	  --outputs $(GLOBAL_ROUTE_FROM) \
-	  -- env CTS_DB=$(CTS_DB) SPARE_FLOP_DB=$(GLOBAL_ROUTE_FROM) REPORTS_DIR=$(CTS_DIR) \
-	       $(PNR_COMMAND) flow/g1100_spare_flops.tcl
-	@grep '^SPARE FLOPS' $(CTS_DIR)/spare_flops.log
 
 # BUILD AND SIGN-OFF
 # The grade's final database and GDS, its sign-off and the project's checks on its layout; both

@@ -1,7 +1,8 @@
 # SPARE CELLS
-# Groups of spare gates on a grid of SPARE_COLUMNS by SPARE_ROWS sites over the band between the
-# macro groups, for later metal-only changes. Every gate input is tied low by the group's own tie
-# cell. Each group's spare flop comes once the tree stands (flow/g1100_spare_flops.tcl).
+# Groups of spare gates and a spare scan flop on a grid of SPARE_COLUMNS by SPARE_ROWS sites over the
+# band between the macro groups, for later metal-only changes. Every gate input and the flop's D, SI
+# and SE are tied low by the group's own tie cell. The flop's clock pin joins clk ahead of the tree,
+# so that the tree puts it on an ungated leaf near it.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set core [$block getCoreArea]
@@ -18,6 +19,7 @@ foreach blockage [$block getBlockages] {
 set columns $::env(SPARE_COLUMNS)
 set rows $::env(SPARE_ROWS)
 set pitch_x [expr {($band_urx - $band_llx) / $columns}]
+set clock_net [[$block findBTerm clk] getNet]
 set pitch_y [expr {([$core yMax] - [$core yMin]) / $rows}]
 
 
@@ -49,9 +51,16 @@ for {set row 0} {$row < $rows} {incr row} {
       lappend gates $gate
       set x [expr {$x + [$master getWidth]}]
     }
+    set flop [odb::dbInst_create $block [$db findMaster $::env(SPARE_FLOP)] ${prefix}_flop]
+    foreach name {D SI SE} {
+      [$flop findITerm $name] connect $low
+    }
+    [$flop findITerm CLK] connect $clock_net
+    $flop setLocation $x $y
+    $flop setPlacementStatus PLACED
     incr group
   }
 }
-# Repair may neither size nor remove the gates.
+# Repair may neither size nor remove the gates. The flops stay free for the tree builder.
 set_dont_touch $gates
-puts "SPARES $group groups of [llength $::env(SPARE_GATES)] gates and a tie cell, [expr {$group * ([llength $::env(SPARE_GATES)] + 1)}] cells"
+puts "SPARES $group groups of [llength $::env(SPARE_GATES)] gates, a tie cell and a flop, [expr {$group * ([llength $::env(SPARE_GATES)] + 2)}] cells"
