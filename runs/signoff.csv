@@ -29,3 +29,18 @@ sablefish_eco1,setup_slack_ns,0.034463
 sablefish_eco1,synth_cells,55888
 sablefish_eco1,timed_endpoints,68986
 sablefish_eco1,wire_length_um,513794
+sablefish_g1100,bench_cycles,67261
+sablefish_g1100,bench_cycles_per_token,33189
+sablefish_g1100,cell_area_um2,11243.8
+sablefish_g1100,core_area_um2,21577.5
+sablefish_g1100,die_area_um2,33753.3
+sablefish_g1100,excepted_endpoints,424
+sablefish_g1100,exceptions,14
+sablefish_g1100,hold_slack_ns,0.007684
+sablefish_g1100,max_delays_ns,0.909
+sablefish_g1100,period_ns,0.909
+sablefish_g1100,power_mw,59.947
+sablefish_g1100,setup_slack_ns,0.03494
+sablefish_g1100,synth_cells,56418
+sablefish_g1100,timed_endpoints,68986
+sablefish_g1100,wire_length_um,519449
