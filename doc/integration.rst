@@ -5,9 +5,10 @@ Sablefish-SMP integration notes
 places it eight times, once per cluster, as a flat ASAP7 hard block with a
 1.0 GHz core clock ``clk``, an asynchronous APB clock ``pclk``, 65,252
 standard cells in release 1.1 (65,154 in 1.0, flow summary) and six
-``fakeram_256x128`` macros.
+``fakeram_256x128`` macros. Release 2.0 is its 1.1 GHz speed grade in the
+same outline and pins, with 66,974 cells.
 
-Apart from the section Release 1.1, these notes describe the release 1.0
+Apart from the sections Release 2.0 and Release 1.1, these notes describe the release 1.0
 layout, the final database with checksum 80272405924f in the views' README of
 that release (``make handoff HANDOFF_RUN=current``). Its scan
 chains are stitched again after the clock tree, its SRAM clock buffers are
@@ -19,6 +20,48 @@ the report or session that gave it. Our timing sessions read that database
 with its SPEF and then the project's constraints. Sign-off figures come from
 the whole sign-off run R09 on this layout.
 Figures of earlier layouts name their run.
+
+Release 2.0
+-----------
+
+Release 2.0 is the speed grade ``sablefish_g1100``: the release 1.1 function
+at 1.1 GHz (``clk`` 0.909 ns), synthesized and laid out anew for the same
+slot. Its figures come from the whole sign-off R17 and from the hand-off
+views built by ``make handoff`` on that layout (commit c147cf2). For the chip:
+
+* The outline (372.06 x 90.72 um), the 567 signal pins with their layers and
+  boxes, the pin order and the ports are those of release 1.0. The grade's
+  floorplan places every signal pin from a table written from the 1.0 final
+  DEF, and the frozen check of R17 found 0 changes in ports, pins, pin order
+  and outline. The supply pins on M8 and M9 come from the same grid. The LEF
+  abstract has the same 569 pins, so the chip's routing to the block stays.
+* Everything inside the core is new: cells, macro clocks, scan chains and
+  the block's hold margins. The Liberty models of 1.x do not serve. The
+  grade's models are written at 0.909 ns, one session a corner as before;
+  their ``clk`` minimum period is 883.3 ps at SS.
+* Port budgets keep their share of the period: head engine 364 ps each way,
+  write port 455 ps, token port 409.05 ps, APB 5,000 ps. Read with the
+  hand-off SDC, whose budgets are plain numbers, the worst output slack is
+  +67.4 ps at SS (setup) and +14.8 ps at FF (hold), against +87.0 and
+  +26.8 ps with the project's SDC, which counts from a register inside the
+  tree (review row C9). Every input path agrees within 0.5 ps.
+* Hold inside the block is +7.7 ps at FF at sign-off, so the block keeps at
+  least 6 ps for flat timing, as in 1.x.
+* Power on the workload is 59.9 mW (1.x: 53.9 mW), with the SRAMs at their
+  stated 3.3 mW each, and the static IR drop 2.20% on VDD and 1.27% on VSS,
+  both estimates. A chip budget for eight instances scales these.
+* The block holds 48 groups of spare cells (plan, Spare cells): in each, a
+  tie-low cell, ``NAND2x1``, ``NOR2x1``, ``INVx1``, ``BUFx2``, ``AOI21x1``,
+  ``AOI22x1``, ``AO22x1`` and a ``SDFHx1`` scan flop, on a grid of 12 columns
+  and 4 rows over the band. Every gate input and the flop's D, SI and SE are
+  tied low, and each spare flop is clocked from an ungated ``clk`` leaf and
+  kept off the scan chains. A metal-only change takes a group's cells into
+  use by taking their inputs off the group's tie net (``spare_gg_low``) and
+  wiring them and the outputs to the logic that it mends, on the metal layers
+  only; the base layers and every cell's place stay. A spare flop used so
+  must be timed on its own leaf, which for some spare flops carries no
+  functional flop, and joined to a chain by the same change if it is to be
+  scanned.
 
 Release 1.1
 -----------

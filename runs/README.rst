@@ -262,3 +262,129 @@ the diagnosis and what followed.
      - 0
      - 65,154 / 65,252
      - R12, R13
+   * - R14 1.1 at 0.909 ns
+     - timing of the 1.1 final layout with the grade's SDC
+     - -70.1
+     - -12,955
+     - +8.2
+     - \-
+     - \-
+     - 65,252
+     - R14
+   * - g1100 A
+     - global route, no spare cells
+     - +22.1
+     - 0
+     - +8.0
+     - 0
+     - \-
+     - 64,883
+     - R14
+   * - g1100 B
+     - global route, spare cells
+     - +32.5
+     - 0
+     - +7.6
+     - 1
+     - \-
+     - 67,194
+     - R14
+   * - g1100 C
+     - global route, M4 0.05
+     - +34.4
+     - 0
+     - +7.6
+     - 1
+     - \-
+     - 67,202
+     - R14
+   * - g1100 D
+     - global route, density 0.60
+     - +22.6
+     - 0
+     - +7.6
+     - 0
+     - \-
+     - 67,354
+     - R14
+   * - R15 g1100
+     - GDS; sign-off, FAIL on the record alone
+     - +34.2 (sign-off)
+     - 0
+     - +7.5 (sign-off)
+     - 0
+     - 0
+     - 67,361
+     - R15
+   * - g1100 h1
+     - global route, SRAM taps four levels up
+     - +22.4
+     - 0
+     - +8.0
+     - 0
+     - \-
+     - 67,363
+     - R16
+   * - g1100 h2
+     - clock tree, large buffers only: stopped (RSZ-0060)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - R16
+   * - g1100 G
+     - global route, spare flops after the tree
+     - +24.0
+     - 0
+     - +8.0
+     - 1
+     - \-
+     - 66,772
+     - R16
+   * - g1100 h3
+     - global route, G with skew bound 15 ps
+     - +20.9
+     - 0
+     - +7.3
+     - 1
+     - \-
+     - 66,429
+     - R16
+   * - g1100 d58
+     - clock tree, density 0.58: stopped (RSZ-0060)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - R16
+   * - g1100 p40, p30
+     - placement, partial blockage: stopped (DPL-0033)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - R16
+   * - g1100 h3, M2 0.15
+     - global route
+     - +30.8
+     - 0
+     - +7.4
+     - 0
+     - \-
+     - 66,427
+     - R16
+   * - R17 g1100
+     - GDS; sign-off, PASS, recorded
+     - +34.9 (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - 0
+     - 0
+     - 66,974
+     - R16, R17

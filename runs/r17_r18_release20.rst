@@ -1,0 +1,71 @@
+R17 and R18: sign-off of the grade and release 2.0
+==================================================
+
+R17
+---
+
+R17 is the whole sign-off of the grade's final layout with ``--record``
+(commit c147cf2 built by ``make g1100`` on eight threads; commit 0105ef9
+records it and changes no build input). It took 22 minutes.
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed
+   PASS  slack        36 of 36 items passed, 225 s
+   PASS  clocks       16 of 16 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed, 1006 s
+   PASS  drc          3 of 3 items passed
+   PASS  rtl          7 of 7 items passed
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS sablefish_g1100: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - R15 (first layout)
+     - R17 (final layout)
+   * - Setup at SS, func (ps)
+     - +34.2
+     - +34.9
+   * - Hold at FF (ps)
+     - +7.5
+     - +7.7
+   * - Power on the workload (mW)
+     - 59.5
+     - 59.9
+   * - IR drop, VDD and VSS (%)
+     - 2.11, 1.27
+     - 2.20, 1.27
+   * - Clock slew at TT (ps)
+     - 29.3
+     - 24.4
+   * - Port-register skew (ps)
+     - 7.3
+     - 8.7
+   * - Placed cells
+     - 67,361
+     - 66,974
+   * - Hold cells
+     - 6,837
+     - 5,936
+   * - SLVT share (own check)
+     - 4.2%
+     - 2.9%
+   * - DRC judged markers (76 of 380 windows)
+     - 0
+     - 0
+   * - RTL compare points left to random runs
+     - 380 of 51,043
+     - 373 of 51,043
+
+The project's checks passed on the same layout: scan shift of all 16
+chains, SLVT 2.9% of 66,974 cells, clock report (``scan_en`` settles in
+1,349 ps of the 10 ns shift period, 48 spare SE pins counted apart), stall
+and broadcast report (broadcast +31.9 ps setup at SS and +14.5 ps hold at FF
+over 4,173 endpoints, stall +298.4 ps and +16.1 ps over 137), hold cells by
+class, the spare check (48 spare flops off the chains, tied low, clocked from
+``clk``) and its failing case. ``make handoff`` then built and checked every
+view of the layout. The verdict lines are in ``excerpts/r17_signoff_g1100.txt``.
