@@ -828,6 +828,62 @@ setup margin of 10 ps, so most of the cells that they resize (8,842 after the
 tree in the first layout) lie on paths that already meet the clock. The SLVT share is measured by ``make vt-util`` (limit 32% of the cells)
 and the power that it costs by the sign-off's power check (goal 65 mW).
 
+Tree and hold cells of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade builds its tree as release 1.0 does (Clock tree and hold), with two
+changes in its settings. The tree is bound to 15 ps of skew instead of 30 ps,
+because skew between the branches behind clock gates sets most of the
+register-to-register hold need: with the tighter bound the hold repair after
+the tree added 3,453 cells instead of 4,062 (run R16). Each SRAM clock is
+taken four levels above its nearest ungated leaf instead of two, because
+that leaf lies 60 to 100 um from the east macros' pins and two levels left
+them up to 72 ps behind their registers at FF.
+
+The margins are those of 1.x: repair after the tree and after global routing
+keeps 10 ps of setup and 7 ps of hold, and the ECO on the extracted wires
+lifts every endpoint under 8 ps of hold, so that at least 6 ps remain for flat
+timing in the chip after the sign-off's reading, which has come about 1 ps
+below the flow's.
+
+Hold cells by class, from ``make hold-cells``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Class
+     - 1.1 (R12)
+     - Grade, first layout (R15)
+     - Grade, final (R17)
+   * - Scan inputs
+     - 838
+     - 753
+     - 1,048
+   * - SRAM pins
+     - 309
+     - 820
+     - 483
+   * - Port inputs
+     - 859
+     - 1,069
+     - 845
+   * - Register to register
+     - 3,402
+     - 4,194
+     - 3,560
+   * - All
+     - 5,408
+     - 6,837
+     - 5,936
+
+The SRAM class fell with the higher taps, and the port class, whose need
+comes from the budgets' minimum delay of 0 against the mean arrival, is below
+1.1's. The register-to-register class is set by the gated branches' skew
+and falls with the bound; the scan-input class rises with it, because the
+tighter tree has more leaves and the chains, which run leaf by leaf, cross
+between leaves more often.
+
 Floorplan and pins
 ~~~~~~~~~~~~~~~~~~
 
