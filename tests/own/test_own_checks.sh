@@ -86,5 +86,16 @@ check fail stall_renamed_source stall-broadcast TIMING_DB="$work/renamed.odb" TR
 # The placed database has no hold cells yet, so the report has nothing to classify.
 check fail hold_cells_none hold-cells $placed OWN_REPORTS="$work/hold_cells_none"
 
+# SPARE FLOPS
+# In a run with spare flops, scan flops named as spares keep SE on scan_en, which the clock report refuses.
+if grep -q ' spare_[0-9]*_flop ' "$place/sablefish.def"; then
+  check pass clock_spares clock-report $placed SPARE_FLOPS='spare_*_flop' OWN_REPORTS="$work/clock_spares"
+  check fail clock_spare_not_tied clock-report $placed SPARE_FLOPS='u_apb.prdata*' OWN_REPORTS="$work/clock_spare_not_tied"
+  if ! grep -q 'has SE not tied low' "$work/clock_spare_not_tied.log"; then
+    echo "clock_spare_not_tied: MISS, the report did not fail on the spare's SE (see $work/clock_spare_not_tied.log)"
+    misses=$((misses + 1))
+  fi
+fi
+
 echo "$misses misses"
 [ $misses -eq 0 ]
