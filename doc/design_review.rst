@@ -331,7 +331,8 @@ runs are the plusargs of the testbench (``+test=NAME``) and the records in
        configuration. CI's flow steps run on the grade. The 1.0 and 1.1
        flow steps leave CI, since their inputs are locked and ``make
        signoff`` builds and signs them off.
-     - CI time in the grade's run record
+     - CI on a clean checkout of 0105ef9: 9 steps passed in 824 s beside
+       the release run (R17 and R18 record)
    * - G5
      - The first power goal, 62.0 mW, was under the plan's own estimate
        (53.85 mW x 1.1 x 1.05 = 62.2 mW).

@@ -69,3 +69,10 @@ over 4,173 endpoints, stall +298.4 ps and +16.1 ps over 137), hold cells by
 class, the spare check (48 spare flops off the chains, tied low, clocked from
 ``clk``) and its failing case. ``make handoff`` then built and checked every
 view of the layout. The verdict lines are in ``excerpts/r17_signoff_g1100.txt``.
+
+CI (``.ci/run`` with ``CI=true`` and no HOME) on a clean clone of 0105ef9
+passed its 9 steps in 824 s, with the release run R18 and a DRC draw running
+beside it: the release 1.1 sources' self-test, lock, design, bench, coverage
+and mutants on the grade's configuration, the status copy check, and the
+grade's placement, equivalence, early sign-off, floorplan check and the
+check's failing cases (review row G4).
