@@ -408,7 +408,7 @@ runs are the plusargs of the testbench (``+test=NAME``) and the records in
        behind its registers passes unseen until hold repair pays for it.
      - low
      - Not mended: ``flow/cts.tcl`` is a locked file of the 1.0 build. The
-       grade reads the SRAM pins' hold and their delay cells in the hold
-       cell report, and the SRAM clocks lead their registers by 16.8 to
-       31.8 ps at FF at global route on trial D.
+       grade takes the taps four levels up (row G7) and reads the SRAM pins'
+       hold and their delay cells in the hold cell report: 483 cells and
+       +29.5 ps at FF on the final layout (R17).
      - ``make hold-cells``, SRAM class
