@@ -993,3 +993,44 @@ Known gaps
   first copy that came late within that window would not be seen.
 * The directed tokens and their numbers are those of K = 96. The generator
   builds them for any K from 32 to 96, but only K = 96 was run.
+
+Release 2.0
+-----------
+
+Release 2.0, the 1.1 GHz grade, changes no RTL, testbench, model or case.
+Its sign-off configuration runs the release 1.1 copy's bench, coverage and
+mutants, and runs the twelve bench runs on the grade's own synthesized and
+routed netlists (gatesim). CI runs the function checks once, on the grade's
+configuration, since the sources are shared with release 1.1.
+
+The grade adds layout content that the bench does not see, and project
+checks for it, each seen to fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Check
+     - What it holds
+     - Failing case
+   * - Spare flops (``make check-spares``, and in the floorplan check on
+       the placed DEF in CI)
+     - every ``spare_*_flop`` off the chains, with D, SI and SE driven by a
+       tie-low cell and CLK traced to ``clk``
+     - a spare flop's SI moved onto ``scan_en`` (``test-check-floorplan``);
+       on one layout the check failed for real, on three spare flops joined
+       to ``pclk`` leaves, before that layout was rebuilt
+   * - Clock report, spare SE pins
+     - spare flops' SE pins tied low and counted apart from the ``scan_en``
+       settling time
+     - real scan flops named as spares (``tests/own/test_own_checks.sh``)
+   * - Pin table (``make check-g1100-pins``)
+     - ``flow/g1100_pins.tsv`` equal to the table written from the rebuilt
+       1.0 final DEF
+     - a ``diff`` of the two tables; not run on a changed table
+   * - Released layouts (``make check-release-defs``)
+     - the 1.0 and 1.1 final DEFs equal to those of R09 and R12
+     - SHA-256 of each DEF; not run on a changed DEF
+
+The spare cells' own function is not simulated: a spare gate drives nothing
+until a change takes it into use.
