@@ -1027,10 +1027,13 @@ checks for it, each seen to fail:
    * - Pin table (``make check-g1100-pins``)
      - ``flow/g1100_pins.tsv`` equal to the table written from the rebuilt
        1.0 final DEF
-     - a ``diff`` of the two tables; not run on a changed table
+     - the table written from a copy of the 1.0 final DEF with
+       ``hvec_data[0]`` moved 10 nm east differs in that row, and the
+       ``diff`` exits 1
    * - Released layouts (``make check-release-defs``)
      - the 1.0 and 1.1 final DEFs equal to those of R09 and R12
-     - SHA-256 of each DEF; not run on a changed DEF
+     - the same copy as the 1.0 final DEF fails ``sha256sum -c`` on
+       ``runs/release_defs.sha256``, and the 1.1 DEF beside it passes
 
 The spare cells' own function is not simulated: a spare gate drives nothing
 until a change takes it into use.
