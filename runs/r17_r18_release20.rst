@@ -76,3 +76,32 @@ beside it: the release 1.1 sources' self-test, lock, design, bench, coverage
 and mutants on the grade's configuration, the status copy check, and the
 grade's placement, equivalence, early sign-off, floorplan check and the
 check's failing cases (review row G4).
+
+DRC draws
+---------
+
+The drc check ran alone three more times on the layout of R17, each with its
+own draw of windows and output folder
+(``signoff run signoff/sablefish_g1100.toml --only drc --seed N --out
+build/signoff/g1100_drc_seedN``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Seed
+     - Judged markers
+     - Markers of rules that stock blocks break too (not judged)
+   * - 1
+     - 0
+     - 34,953
+   * - 2
+     - 0
+     - 35,999
+   * - 3
+     - 0
+     - 36,080
+
+With the sign-off's own draw, four draws of 76 of the 380 windows ran on the
+grade; their overlap was not counted. The lines are in
+``excerpts/r18_drc_seeds_g1100.txt``.
