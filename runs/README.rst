@@ -388,3 +388,12 @@ the diagnosis and what followed.
      - 0
      - 66,974
      - R16, R17
+   * - R18 release 2.0
+     - sign-off of 1.0, ECO 1 and the grade, release, PASS
+     - +35.5 / +34.5 / +34.9
+     - 0
+     - +7.6 / +7.5 / +7.7
+     - 0
+     - 0
+     - 65,154 / 65,252 / 66,974
+     - R17, R18

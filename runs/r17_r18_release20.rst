@@ -105,3 +105,27 @@ build/signoff/g1100_drc_seedN``):
 With the sign-off's own draw, four draws of 76 of the 380 windows ran on the
 grade; their overlap was not counted. The lines are in
 ``excerpts/r18_drc_seeds_g1100.txt``.
+
+R18: release 2.0
+----------------
+
+R18 is ``make signoff RELEASE=1`` on a clean clone of commit 0105ef9 with an
+empty ``build/``, beside the project's checkout and the locked files. It ran
+88 minutes, with CI and the three DRC draws beside it for part of that time.
+
+.. code-block:: text
+
+   SIGNOFF PASS sablefish: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   project checks passed on build/flow/current/final
+   SIGNOFF PASS sablefish_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   project checks passed on build/flow/eco1/final
+   build/flow/current/final/sablefish.def: OK
+   build/flow/eco1/final/sablefish.def: OK
+   SIGNOFF PASS sablefish_g1100: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   project checks passed on build/flow/g1100/final
+
+Each configuration's record check passed (17 of 17 items), so the figures of
+R09, R12 and R17 hold for the release. The 1.0 and 1.1 final DEFs matched
+their SHA-256 in ``runs/release_defs.sha256`` (those of R09 and R12), the pin
+table matched the rebuilt 1.0 DEF, and the grade's final DEF was that of R17
+(SHA-256 7255a0bccb5f...). The lines are in ``excerpts/r18_release20.txt``.
