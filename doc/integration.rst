@@ -26,7 +26,8 @@ Release 2.0
 
 Release 2.0 is the speed grade ``sablefish_g1100``: the release 1.1 function
 at 1.1 GHz (``clk`` 0.909 ns), synthesized and laid out anew for the same
-slot. Its figures come from the whole sign-off R17 and from the hand-off
+slot. Release 2.0 is commit 0105ef9, whose release run R18 rebuilt the same
+layout. Its figures come from the whole sign-off R17 and from the hand-off
 views built by ``make handoff`` on that layout (commit c147cf2). For the chip:
 
 * The outline (372.06 x 90.72 um), the 567 signal pins with their layers and
