@@ -5,8 +5,8 @@ include tools/g1100.mk
 
 RUN ?= current
 RUN_DIR := $(CURDIR)/build/flow/$(RUN)
-# The ECO run (flow/eco1.mk) has its final stage take the ECO's database.
-FINAL_DEPENDS := $(if $(filter eco1,$(RUN)),eco1-layout,eco)
+# The ECO runs (flow/eco1.mk, flow/eco2.mk) have their final stage take the ECO's database.
+FINAL_DEPENDS := $(if $(filter eco1,$(RUN)),eco1-layout,$(if $(filter g1100_eco2,$(RUN)),eco2-layout,eco))
 STAGE := python3 scripts/stage.py
 export QT_QPA_PLATFORM = offscreen
 
@@ -360,3 +360,4 @@ ci:
 	scripts/ci.sh
 include flow/handoff.mk
 include flow/eco1.mk
+include flow/eco2.mk
