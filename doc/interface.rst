@@ -6,10 +6,25 @@ It is written so that a testbench can be built from it and from the number
 formats in the specification. Every rule that a test needs is
 given once, here or there.
 
-It describes release 1.1. Release 1.1 differs from release 1.0 in two
-registers only, marked "1.1" below: ``STATUS[2]`` SATURATED is new, and
-``ID[15:8]`` reads 0x02 (0x01 in release 1.0). Ports, pins, clocks, timing and
-throughput are the same in both releases.
+It describes release 2.1. The releases differ as follows, and each difference
+is marked with its release below. Ports, pins and throughput are the same in
+every release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Release
+     - Change against the one before
+   * - 1.1
+     - ``STATUS[2]`` SATURATED is new, and ``ID[15:8]`` reads 0x02 (0x01 in
+       release 1.0)
+   * - 2.0
+     - Same function as 1.1, with ``clk`` at 1.1 GHz (0.909 ns)
+   * - 2.1
+     - ``tok_data[31]`` carries the token's SATURATED flag, a ``TOPK`` of 0
+       is applied as K (no top-k limit) instead of 1, and ``ID[15:8]`` reads
+       0x03. The layout is release 2.0 changed in metal only
 
 Ports
 -----
@@ -97,7 +112,8 @@ and outputs change on the rising edge of their clock.
    * - ``tok_data[31:0]``
      - out
      - clk
-     - Token index in bits ``[17:0]``; bits ``[31:18]`` are 0
+     - Token index in bits ``[17:0]``, the token's SATURATED flag in bit
+       ``[31]`` (2.1; 0 before), bits ``[30:18]`` are 0
    * - ``pclk``
      - in
      - \-
@@ -213,7 +229,10 @@ Token output
 ~~~~~~~~~~~~
 
 Each token's index appears on ``tok_data[17:0]``, ``tok_valid`` = 1, in token
-order. While ``tok_ready`` is 0 the block keeps the token and finishes scoring
+order. From release 2.1, ``tok_data[31]`` carries the token's SATURATED flag,
+as ``STATUS.SATURATED`` defines it, and holds with the token while
+``tok_ready`` is 0, so the consumer gets the flag with each token without an
+APB read. ``STATUS.SATURATED`` is unchanged. While ``tok_ready`` is 0 the block keeps the token and finishes scoring
 and sampling at most one more token, then stops taking new logit and write
 beats. The hidden-vector buffer still fills if it is empty. No token is dropped or repeated.
 
@@ -237,9 +256,9 @@ limits in the table apply to the copy that is sent to the core.
    * - 0x000
      - ``ID``
      - R
-     - ``0x5346_02KK``
-     - ``[31:16]`` 0x5346, ``[15:8]`` revision, 0x02 (1.1; 0x01 in
-       release 1.0), ``[7:0]`` sorter depth K
+     - ``0x5346_03KK``
+     - ``[31:16]`` 0x5346, ``[15:8]`` revision, 0x03 (2.1; 0x02 in 1.1
+       and 2.0, 0x01 in release 1.0), ``[7:0]`` sorter depth K
    * - 0x004
      - ``CTRL``
      - W
@@ -273,7 +292,8 @@ limits in the table apply to the copy that is sent to the core.
      - ``TOPK``
      - RW
      - K
-     - ``[6:0]`` top_k. Applied as 1 when 0 and as K when above K
+     - ``[6:0]`` top_k. Applied as K when 0 or above K (2.1; a 0 was
+       applied as 1 before)
    * - 0x020
      - ``SEED``
      - RW

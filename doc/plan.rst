@@ -976,3 +976,206 @@ report counts their tied SE pins apart.
 
 A metal-only change takes a group's cells into use by taking their inputs off
 the tie net and wiring them to the new logic, on the metal layers only.
+
+Metal-only ECO 2 (release 2.1)
+------------------------------
+
+Release 2.1 is release 2.0 with three changes to its function, put into the
+2.0 layout on metal and via layers only, with the grade's spare cells. Its
+configuration and level is ``sablefish_g1100_eco2``. The RTL, model and test
+changes are patches in ``eco/eco2/``, which ``eco/eco2/apply.sh`` applies to
+the release 1.1 copy that ``eco/eco1/apply.sh`` builds (``build/eco2/src``).
+The released 1.0, 1.1 and 2.0 files stay as they are.
+
+Function
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Change
+     - Behaviour from 2.1
+     - RTL
+   * - ``TOPK`` = 0
+     - Applied as K (96), no top-k limit; 1 before. ``TOPK`` reads back as
+       written and values above K are still applied as K
+     - clamp ahead of ``cfg_top_k`` in ``sf_apb``, on ``pclk``
+   * - ``tok_data[31]``
+     - The token's SATURATED flag, held with the token while ``tok_ready``
+       is 0. ``tok_data[30:18]`` stay 0 and ``STATUS.SATURATED`` is
+       unchanged
+     - ``u_sampler.tok_saturated_q``, loaded with ``tok_index_q`` on the
+       token's gated clock
+   * - ``ID[15:8]``
+     - 0x03, so ``ID`` reads 0x5346_0360
+     - ``REVISION`` in ``sf_apb``
+
+Greedy decoding stays available with ``TEMP`` = 0. Only ``TEMP`` = 0 takes
+the sampler's greedy path, so ``TOPK`` = 1 is greedy in its result but not in
+its time. The sampling time after the sorter's hand-over is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Token
+     - Sampling
+     - Steps
+   * - ``TEMP`` = 0, any ``TOPK``
+     - a few cycles
+     - SIZE, then the result, with no weight pass
+   * - ``TOPK`` = 1, ``TEMP`` > 0
+     - about 25 cycles
+     - a one-entry weight pass, draw and pick
+   * - ``TOPK`` = K or 0, ``TEMP`` > 0
+     - about 2K cycles
+     - weight pass, draw and pick over K entries
+
+Sampling overlaps the scoring of the next token, so none of these changes the
+throughput unless ``tok_ready`` is held low. Before 2.1 a ``TOPK`` of 0 took
+the one-entry case.
+
+Patch in spare cells
+~~~~~~~~~~~~~~~~~~~~
+
+The patch is a netlist in the spare cell types only (``eco/eco2/patch_cells.v``),
+between nets of the 2.0 layout. The ECO stage (``flow/eco2.tcl``) finds each
+input and output by query, never by a net name of the synthesis:
+
+* ``TOPK`` registers by their QN pins; ``TOPK[4:0]`` = 0 as the AND5 whose
+  inputs are exactly those five QN nets.
+* The load multiplexers of ``cfg_top_k[0]``, ``[5]`` and ``[6]`` as the
+  drivers of their D pins, checked to be AO32 cells whose data input is the
+  inverted QN of the matching ``TOPK`` bit.
+* The APB decode as pin A2 of the AO21 that loads ``prdata[8]``, checked by
+  its hold term, and ``PADDR[11:2]`` != 0 as the OR tree whose leaves are
+  exactly the ten address port buffers.
+* ``tok_saturated_q`` by its QN pin, and the port buffer of ``tok_data[31]``
+  as the driver of the port's net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 20 20
+
+   * - Change
+     - Logic
+     - Spare cells
+     - Estimate
+   * - ``TOPK`` = 0
+     - K = 96 sets bits 6 and 5: each takes ``TOPK[b] | (QN[other] & TOPK[4:0] == 0)``
+       by an AO22 on its multiplexer's data pin. Bit 0 loses its zero term by
+       a rewire of the AO32's pin A2 from ``TOPK[0] | TOPK == 0`` to the
+       existing ``TOPK[0]`` net
+     - 2 (AO22 x 2)
+     - about five groups for both APB changes
+   * - ``ID`` 0x03
+     - ``prdata[8]`` D | (decode & ``PADDR[11:2]`` = 0): NOR2 and AO22
+     - 2 (NOR2, AO22)
+     - (with the above)
+   * - ``tok_data[31]``
+     - QN, a spare inverter, and the port's own ``BUFx2``, whose input moves
+       from the tie net to the inverter
+     - 1 (INV)
+     - 2 (INV and BUF)
+
+The 2.0 netlist drives each of ``tok_data[31:18]`` through a ``BUFx2`` at its
+pin from one tie cell, so the port already has a buffer, and the spare buffer
+that the plan allowed for is not needed. The tie cell stays and still drives
+the other 13 buffers. The AO32 that made ``TOPK[0] | TOPK == 0`` loses its
+only load and stays in place with its inputs driven.
+
+Each patch cell takes the nearest free spare of its type to the mean place of
+the pins that it joins, the token's inverter first:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 15 35
+
+   * - Patch cell
+     - Spare
+     - Group
+     - Distance to its pins' mean
+   * - ``tok_flag_gate`` (INV)
+     - ``spare_41_invx1``
+     - 41
+     - 14.0 um
+   * - ``applied_5_gate`` (AO22)
+     - ``spare_39_ao22x1``
+     - 39
+     - 0.5 um
+   * - ``applied_6_gate`` (AO22)
+     - ``spare_40_ao22x1``
+     - 40
+     - 20.8 um
+   * - ``id_read_gate`` (NOR2)
+     - ``spare_40_nor2x1``
+     - 40
+     - 15.9 um
+   * - ``prdata_8_gate`` (AO22)
+     - ``spare_38_ao22x1``
+     - 38
+     - 35.5 um
+
+Five spare gates from four groups are used, so 331 of the 336 spare gates
+and all 48 spare flops stay free: 47 inverters, 47 NOR2, 45 AO22 and every
+NAND2, buffer, AOI21 and AOI22.
+
+Flag register clock
+~~~~~~~~~~~~~~~~~~~
+
+Once ``tok_saturated_q`` drives a port, its clock arrival must lie within the
+port-register window, 5% of the period (45.5 ps) from the mean of the port
+registers, and the frozen tree cannot move. The stage reads it on the 2.0
+database and parasitics before it wires anything, and stops if it lies
+outside. It lies 1.4 ps after the mean at SS and 0.9 ps before it at FF (the
+stage's own timing, with the SDC's derates), so the flag drives the port
+directly and no spare flop copies it.
+
+Wiring and routing
+~~~~~~~~~~~~~~~~~~
+
+* The spare inputs leave their group's tie net for the patch nets, and the
+  outputs replace the nets on the pins that they drive. Dont-touch is lifted
+  from a spare only for the move.
+* Every start cell must keep its master, place and orientation, and the cell
+  count must not change, or the stage stops.
+* Every net whose pins change (21: taps, outputs, the groups' tie nets and
+  the nets that lose a pin) loses its wires. The stage writes that layout as a
+  DEF.
+* A second session reads the DEF, makes every other net special, with its
+  wires as special wires, and routes only the 21 nets, on M2 to M5. The router
+  moves neighbours of the nets that it routes, whatever their wire type, and
+  held this way none can move.
+* The routed nets are spliced into the DEF (``scripts/eco2_splice.py``), which
+  fails if another net has wiring or a net joins other pins. A third session
+  reads the result, checks DRC, antennas and wiring, extracts and times the
+  paths through every changed net.
+
+None of the 21 nets had wires above M5 in 2.0, so M6 and up stay as they
+were. The frozen check of the sign-off holds M6 to M9 and V5 to V8
+(``layers`` in ``signoff/sablefish_g1100_eco2.toml``), and
+``scripts/gds_layers.py`` compares the 2.0 and 2.1 GDS mask by mask.
+
+Estimate and outcome
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - Estimate
+     - Run R19
+   * - Cells added, removed, moved, resized
+     - 0
+     - see the run record
+   * - Spare cells used
+     - about five groups
+     - 5 cells in 4 groups
+   * - Nets routed again
+     - taps, outputs and tie nets, about 20
+     - 21
+   * - Masks remade
+     - M1 to M5 and V1 to V4 at most
+     - see the run record

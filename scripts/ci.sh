@@ -19,13 +19,14 @@ step() {
   fi
 }
 
-# RELEASE 1.1 SOURCES
-# The released 1.0 and 1.1 builds have locked inputs and are signed off by make signoff, so CI checks
-# the release 1.1 sources once, on the grade's configuration, and runs the flow of the grade.
-step eco1-sources make eco1-src
-step eco1-model python3 -m unittest discover -s build/eco1/src/tests -p test_model.py
-step function signoff run signoff/sablefish_g1100.toml --only lock,design,bench,coverage,mutants -j "$jobs"
-step eco1-status-copy env STATUS_CHECK_OUT="$PWD/build/status_check_eco1" build/eco1/src/tests/crossing/run_status_check.sh
+# RELEASE 2.1 SOURCES
+# The released builds have locked inputs and are signed off by make signoff, so CI checks the release
+# 2.1 sources (the 1.1 copy with the ECO 2 patches) once, on the ECO's configuration, and runs the
+# flow of the grade, whose layout the ECO changes.
+step eco2-sources make eco2-src
+step eco2-model python3 -m unittest discover -s build/eco2/src/tests -p test_model.py
+step function signoff run signoff/sablefish_g1100_eco2.toml --only lock,design,bench,coverage,mutants -j "$jobs"
+step eco2-status-copy env STATUS_CHECK_OUT="$PWD/build/status_check_eco2" build/eco2/src/tests/crossing/run_status_check.sh
 
 # GRADE 1,100 MHZ: FLOW THROUGH GLOBAL PLACEMENT
 step place make place RUN=g1100 NUM_CORES="$jobs"
