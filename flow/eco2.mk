@@ -86,6 +86,7 @@ eco2: eco2-synth
 # The scan chains are those of release 2.0, which the change leaves alone.
 own-checks-eco2:
 	$(MAKE) --no-print-directory project-checks RUN=$(ECO2_RUN) SCAN_CHAINS=$(ECO2_START)/cts/scan_chains.tsv
+	$(MAKE) --no-print-directory test-eco2-checks
 
 ECO2_STATUS := $(ECO2_DIR)/signoff.status
 signoff-eco2: eco2
@@ -93,3 +94,8 @@ signoff-eco2: eco2
 	signoff run signoff/sablefish_g1100_eco2.toml $(SIGNOFF_FLAGS) || echo "sign-off, exit $$?" >> $(ECO2_STATUS)
 	$(MAKE) --no-print-directory own-checks-eco2 || echo own >> $(ECO2_STATUS)
 	@if [ -e $(ECO2_STATUS) ]; then echo "ECO 2 sign-off failed: $$(cat $(ECO2_STATUS))" >&2; exit 1; fi
+
+# The ECO stages' failing cases, on copies of their inputs.
+.PHONY: test-eco2-checks
+test-eco2-checks: eco2-layout
+	env PNR_COMMAND='$(PNR_COMMAND)' tests/eco2/test_eco2_checks.sh
