@@ -83,9 +83,13 @@ eco2-layout: eco2-route
 eco2: eco2-synth
 	$(MAKE) --no-print-directory gds RUN=$(ECO2_RUN)
 
-# The scan chains are those of release 2.0, which the change leaves alone.
+# The scan chains are those of release 2.0, which the change leaves alone. The ECO has no placement of
+# its own, so the spare check's failing case runs on the 2.0 placed DEF with the ECO's final DEF.
+ECO2_PROJECT_CHECKS := scan-shift vt-util clock-report stall-broadcast hold-cells check-spares
 own-checks-eco2:
-	$(MAKE) --no-print-directory project-checks RUN=$(ECO2_RUN) SCAN_CHAINS=$(ECO2_START)/cts/scan_chains.tsv
+	$(MAKE) --no-print-directory project-checks RUN=$(ECO2_RUN) SCAN_CHAINS=$(ECO2_START)/cts/scan_chains.tsv \
+	  PROJECT_CHECKS="$(ECO2_PROJECT_CHECKS)"
+	$(MAKE) --no-print-directory test-check-floorplan RUN=g1100 SPARE_CHECK_DEF=$(ECO2_DIR)/final/$(DESIGN_NAME).def
 	$(MAKE) --no-print-directory test-eco2-checks
 
 ECO2_STATUS := $(ECO2_DIR)/signoff.status

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 pnr="${PNR_COMMAND:?PNR_COMMAND names the layout tool}"
 start=build/flow/g1100/final
 eco=build/flow/g1100_eco2/eco
-scratch=build/flow/g1100_eco2/tests
+scratch=build/flow/g1100_eco2/eco_tests
 rm -rf $scratch
 mkdir -p $scratch
 passed=0
