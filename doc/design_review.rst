@@ -6,7 +6,8 @@ working concrete cases through it. A second reading of the plan added the cases
 S1 to S6, the closure of the layout added C1 to C9, and the review of the
 release 1.1 change request (ECO 1) added E1 to E5 and the rows after them, and the plan
 of the 1,100 MHz grade (release 2.0) added G1 to G5, with G6 and the rows after
-them from working its cases through the first layouts. Each row gives the failing case, its severity, what the
+them from working its cases through the first layouts. The metal-only change
+request of release 2.1 (ECO 2) added T1 to T4. Each row gives the failing case, its severity, what the
 specification now says, and the testbench run or flow run that covers it. The
 runs are the plusargs of the testbench (``+test=NAME``) and the records in
 ``runs/``.
@@ -412,3 +413,42 @@ runs are the plusargs of the testbench (``+test=NAME``) and the records in
        hold and their delay cells in the hold cell report: 483 cells and
        +29.5 ps at FF on the final layout (R17).
      - ``make hold-cells``, SRAM class
+   * - T1
+     - The plan wired ``tok_saturated_q`` straight to ``tok_data[31]``. The
+       flop has only QN, and the electrical check wants a buffer at each
+       port that switches. The 2.0 layout drives each of ``tok_data[31:18]``
+       through a ``BUFx2`` at its pin from one tie cell, so it is a constant
+       output listed under the configuration's allowance, and the hand-off
+       views gave the bit no arc.
+     - medium
+     - QN, a spare inverter (``spare_41_invx1``) and the port's own
+       ``BUFx2``, whose input moves off the tie net. ``tok_data[31]`` leaves
+       the constant-output list of ``signoff/sablefish_g1100_eco2.toml``, and
+       the hand-off views of 2.1 have its arc.
+     - ECO sign-off R19: structure (0 unlisted constant outputs),
+       electrical (0 ports without a buffer), constrained; port path +246.9
+       ps setup at SS and +52.2 ps hold at FF after routing; hand-off
+       Liberty of 2.1
+   * - T2
+     - The spare groups near the north pins serve both changes: group 41 is
+       the only one within 20 um of ``tok_data[31]`` and among the nearest to
+       the APB pins.
+     - medium
+     - The ECO stage assigns every spare before it wires, the token's
+       inverter first, each to the nearest free spare of its type. The token
+       took group 41's inverter; the APB logic took cells of groups 38 to
+       40. The port path is timed before routing.
+     - ECO stage log of R19 (spares with groups; port path +247.6 ps setup
+       and +51.1 ps hold before routing, placement estimates)
+   * - T3
+     - Once ``tok_saturated_q`` drives a port, the clocks check holds its
+       clock arrival to the port-register window, and the frozen tree cannot
+       move to meet it.
+     - medium
+     - The ECO stage reads the arrival on the 2.0 database first and stops
+       if it is outside the window; a spare flop would then copy the flag.
+       It lies 1.4 ps after the mean at SS and 0.9 ps before it at FF, so no
+       copy is needed.
+     - ECO sign-off R19, clocks (8.0 ps port-register skew at SS, 578
+       registers); the stage's failing case with the flag register moved to
+       the tree's root (``make test-eco2-checks``)

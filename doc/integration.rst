@@ -6,9 +6,10 @@ places it eight times, once per cluster, as a flat ASAP7 hard block with a
 1.0 GHz core clock ``clk``, an asynchronous APB clock ``pclk``, 65,252
 standard cells in release 1.1 (65,154 in 1.0, flow summary) and six
 ``fakeram_256x128`` macros. Release 2.0 is its 1.1 GHz speed grade in the
-same outline and pins, with 66,974 cells.
+same outline and pins, with 66,974 cells. Release 2.1 is release 2.0 changed
+in metal only.
 
-Apart from the sections Release 2.0 and Release 1.1, these notes describe the release 1.0
+Apart from the sections Release 2.1, Release 2.0 and Release 1.1, these notes describe the release 1.0
 layout, the final database with checksum 80272405924f in the views' README of
 that release (``make handoff HANDOFF_RUN=current``). Its scan
 chains are stitched again after the clock tree, its SRAM clock buffers are
@@ -20,6 +21,55 @@ the report or session that gave it. Our timing sessions read that database
 with its SPEF and then the project's constraints. Sign-off figures come from
 the whole sign-off run R09 on this layout.
 Figures of earlier layouts name their run.
+
+Release 2.1
+-----------
+
+Release 2.1 (``sablefish_g1100_eco2``) is the release 2.0 layout with three
+changes to the function, made on metal and via layers only with five of the
+grade's spare gates (plan, Metal-only ECO 2). Its figures come from the
+sign-off runs R19 of its final layout and from the hand-off views that
+``make handoff`` built from that layout.
+
+For software:
+
+* A ``TOPK`` of 0 now means no top-k limit and is applied as K (96); it was
+  applied as 1. ``TOPK`` still reads back as written, and values above K are
+  still applied as K. Greedy decoding is ``TEMP`` = 0 (or ``TOPK`` = 1 for
+  the result, which still runs a one-entry weight pass of about 25 cycles).
+  A ``TOPK`` = 0 token at a nonzero ``TEMP`` now samples over K entries,
+  about 2K cycles, which overlap the next token.
+* ``tok_data[31]`` carries the token's SATURATED flag, held with the token
+  while ``tok_ready`` is 0, so the flag needs no APB read.
+  ``tok_data[30:18]`` stay 0 and ``STATUS.SATURATED`` is unchanged.
+* ``ID`` reads 0x5346_0360 (revision 0x03), by which software tells 2.1 from
+  2.0.
+
+For the chip:
+
+* Outline, ports, pins and pin order, every cell with its master and place,
+  the filler, the base layers and the clock tree are those of release 2.0.
+  The frozen check of R19 found 0 cells added, removed, resized or moved and
+  0 changes in each kept item, with 21 nets routed again.
+* The masks that the revision remakes are V1, M2, V2, M3, V3, M4, V4 and M5,
+  from a mask-by-mask XOR of the 2.0 and 2.1 GDS (``scripts/gds_layers.py``).
+  M1, M6 to M9, V5 to V8 and every base layer are unchanged; the frozen check
+  holds M6 to M9 and V5 to V8 as well.
+* The Liberty models of 2.1 give ``tok_data[31]`` a clock-to-output arc from
+  ``clk`` (471.2 ps rising at SS and 276.3 ps at FF for the first table
+  entry, against 456.2 and 268.4 ps for ``tok_data[17]``). The other
+  upper bits keep no arc. The 2.0 models lack this arc, so a chip that reads
+  the flag must take the 2.1 views. The LEF abstract is that of 2.0.
+* The flag leaves through QN of ``tok_saturated_q``, a spare inverter of
+  group 41 and the port's own ``BUFx2`` at the pin, which now switches. The
+  tie cell that drove it stays and drives ``tok_data[30:18]``.
+* Timing, power and drop are those of 2.0 within the sign-off's rounding:
+  +34.9 ps setup at SS, +7.7 ps hold at FF, 59.9 mW, with the token port
+  path at +246.9 ps setup and +52.2 ps hold after routing.
+* 331 of the 336 spare gates and all 48 spare flops remain for a later
+  change: every group keeps its NAND2, buffer, AOI21 and AOI22, and only
+  groups 38 to 41 gave up a cell (an AO22 each from 38, 39 and 40, the NOR2
+  of 40 and the inverter of 41).
 
 Release 2.0
 -----------
