@@ -1037,3 +1037,214 @@ checks for it, each seen to fail:
 
 The spare cells' own function is not simulated: a spare gate drives nothing
 until a change takes it into use.
+
+Release 2.1
+-----------
+
+Release 2.1 changes three things against release 1.1. A ``TOPK`` of 0 is
+applied as K (no limit) instead of 1, ``tok_data[31]`` carries the SATURATED
+flag of the token on the port, and ``ID[15:8]`` reads 0x03. Its testbench and
+generator changes are ``tb.patch`` and ``cases.patch`` in ``eco/eco2/``, which
+``eco/eco2/apply.sh`` applies to a copy of the release 1.1 files in
+``build/eco2/src`` together with the RTL and model patches. The copy's
+generator writes its cases. The twelve bench runs are the same as in release
+1.1.
+
+Checks of every run
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Rule
+   * - ``tok_data[31]``
+     - Equal to bit 25 of the expected word of the outcome taken (the
+       alternative's word when the alternative was taken), and to the
+       bench's own flag for a probe token
+   * - ``tok_data[30:18]``
+     - 0 on every token, case and probe
+   * - Held token
+     - The whole of ``tok_data``, bit 31 included, is compared in every
+       cycle while the token waits. A token whose record has word 19 set
+       must stand on the port for at least 8 cycles, or the run fails. The
+       bench prints the held cycles of each flag value at the end of a run
+   * - ``ID``
+     - 0x534603KK at the first access, and in the register checks of
+       ``config``
+   * - Probe tokens
+     - A ``TOPK`` of 0 is applied as K. Every seventh sweep step writes
+       ``TOPK`` 0, so the five reset runs also sample with no limit
+   * - Resend race (``reset_core``)
+     - The ``TOPK`` values written back to back start at 0 in even steps
+       and at 1 in odd steps. A copy that holds 0 gives probe token 63 (all
+       64 entries), and the run fails when no step's copy holds 0
+
+Directed tokens
+~~~~~~~~~~~~~~~
+
+The new tokens are added to existing cases. The generator fails when a token
+written for ``TOPK`` 0 gives the same index with ``TOPK`` applied as 1 (or with
+one of the other wrong rules listed), when its flag equals the one of a wrong
+rule, and when a record that writes ``TOPK`` 0 ahead of its token is not
+sampled over K entries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Tokens
+     - Kind
+     - Wrong rules that must differ
+   * - ``limits`` 54
+     - 128 tied keys, TEMP 0x1000, ``TOPK`` 0. The draw lands on rank K - 1,
+       so the token is 95
+     - ``TOPK`` applied as 1, K - 1 survivors
+   * - ``limits`` 55
+     - K entries with -inf last, ``TOPK`` 0. The -inf has weight 0 and
+       SATURATED is 1
+     - the same, for the flag
+   * - ``config`` 10, 11
+     - ``TOPK`` 0 written between tokens at TEMP 0x0040 and 0x0030. Token 11
+       has 64 calm entries and one -inf, SATURATED 1
+     - ``TOPK`` applied as 1, ``TOPK`` 12 of the token before
+   * - ``config`` 12 to 19
+     - Four pairs: ``TOPK`` 6 (SATURATED 0, the -inf beyond top_k), then
+       TEMP 0x0020 and ``TOPK`` 0 with the first factor beat held 3, 0, 1
+       and 2 cycles after the APPLY write (timing 3). Either configuration
+       is accepted, with SATURATED 1 for the new one and 0 for the old
+     - ``TOPK`` applied as 1; the old and new outcomes differ
+   * - ``config`` 20, 21
+     - ``TOPK`` 1 at TEMP 0 (greedy) and at TEMP 0x0040, SATURATED 0
+     - ``TOPK`` 1 applied as K, flag over every sorted entry
+   * - ``config`` 22, 23
+     - TEMP 0x0028 and ``TOPK`` 0 written inside token 22, applied to token
+       23 (SATURATED 1)
+     - ``TOPK`` applied as 1
+   * - ``backpressure`` 5, 6
+     - ``tok_ready`` held 0 for 3,000 cycles from the transfer of the token
+       before. Token 5 (raw logits) has SATURATED 1, token 6 has 0
+     - none; the flags are asserted by the generator
+
+The timing-3 pairs show where the copy meets the token start. With the first
+factor beat 0 or 1 cycles after the write, tokens 15 and 17 were sampled with
+the old configuration, and with 2 or 3 cycles, tokens 19 and 13 with the new
+one.
+
+Results
+~~~~~~~
+
+``tb/run_bench.sh`` in a copy of ``build/eco2/src`` passed all twelve runs in
+Verilator, in 12.2 s of simulation. ``tools/sim_bench.sh``, run in the same
+copy, passed them as well in the simulator of ``tools/``, with the same token
+and cycle counts and no RTL assertion failure. In both ``reset_core`` runs, 11
+of the 33 race steps had a copy with ``TOPK`` 0 and 21 held the transfer
+across the second reset. ``python3 -m unittest tests/test_model.py``
+passed its 47 tests in the copy, and the generator also completes for K = 32,
+33, 50 and 64.
+
+``signoff run signoff/sablefish_g1100_eco2.toml --only
+lock,design,bench,coverage,mutants`` on ``build/eco2/src`` passed all five
+groups (verdict PARTIAL, because the other groups were left out). The release
+1.1 column repeats the figures above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1 copy
+     - Release 2.1 copy
+   * - Bench time (``rtl_simulation_s``)
+     - 18.3 s
+     - 18.2 s
+   * - Lines
+     - 99.758% (825 of 827)
+     - 99.758% (823 of 825)
+   * - Branches
+     - 99.72% (356 of 357)
+     - 99.72% (355 of 356)
+   * - Mutants, all modules
+     - 30 of 30
+     - 30 of 30
+   * - Mutants, control logic
+     - 19 of 20
+     - 19 of 20
+   * - ``FIGURE cycles_per_token``
+     - 33,189
+     - 33,189
+
+The lines not reached are again the ``default`` item of the sampler's phase
+``case``, and the survivor is again mutant 90, which changes no output (see
+Mutants). No mutant of this draw lies in the ``TOPK`` clamp itself or in
+``tok_data[31]``, so the faults below stand in for that logic. The held-cycle
+line of the bench is not a ``FIGURE`` line, because sign-off reads each
+``FIGURE`` line as one name and one number.
+
+The held cycles per flag value, from ``tb/run_bench.sh``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run
+     - Held cycles, flag 1
+     - Held cycles, flag 0
+   * - ``backpressure``
+     - 2,228 (token 5)
+     - 10,887
+   * - ``limits``
+     - 5,766
+     - 6,870
+   * - ``reset_apb``
+     - 4,247
+     - 12,528
+
+Faults
+~~~~~~
+
+Each fault below was put into a scratch copy of the 2.1 RTL, and the twelve
+runs were simulated on it in the simulator of ``tools/`` with the 2.1 bench
+and cases. The first three undo one change of the RTL patch each. No faulty
+RTL is kept in the repository. The release 1.1 RTL with the 2.1 bench and
+cases failed all twelve runs in Verilator, at the ``ID`` read, on
+``tok_data[31]`` and on the ``TOPK`` 0 tokens.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Fault
+     - Runs that failed
+   * - Revision left at 0x02
+     - 12 of 12, at the first ``ID`` read (``config`` also at its three
+       register-check reads)
+   * - ``TOPK`` 0 applied as 1
+     - 7 of 12: ``config`` (tokens 10, 11 and 19), ``limits`` (tokens 54 and
+       55) and the five reset runs (probe tokens). With the error limit
+       lifted, ``reset_core`` also failed all 11 race steps whose copy holds
+       0 (token 0 instead of 63)
+   * - ``tok_data[31]`` left at 0
+     - 8 of 12: ``backpressure`` (token 5), ``config``, ``limits`` and the
+       five reset runs
+   * - ``tok_data[31]`` from the sampler's running flag
+     - 2 of 12: ``backpressure`` (token 5 changed from 1 to 0 while held)
+       and ``limits`` (tokens 25 to 28, in both directions)
+   * - ``tok_data[18]`` set with the flag
+     - 8 of 12, the same runs as the flag left at 0
+   * - ``backpressure`` with holds of 1 cycle (case fault)
+     - ``backpressure``: tokens 5 and 6 stood 2 and 0 cycles
+   * - Race values starting at 1 in every step (bench fault)
+     - ``reset_core``: no copy held ``TOPK`` 0
+
+Known gaps
+~~~~~~~~~~
+
+* The sampling times of ``TOPK`` 1 at a nonzero TEMP (about 25 cycles) and
+  of K entries (about 2K cycles) are not measured by the bench.
+* A timing-3 token accepts either configuration, so the cycle in which the
+  copy lands is seen only through the outcomes above.
+* ``config`` has no ``tok_ready`` idle cycles, so its ``TOPK`` 0 tokens are
+  checked at the transfer only.
+* Only K = 96 was simulated.
