@@ -452,3 +452,15 @@ runs are the plusargs of the testbench (``+test=NAME``) and the records in
      - ECO sign-off R19, clocks (8.0 ps port-register skew at SS, 578
        registers); the stage's failing case with the flag register moved to
        the tree's root (``make test-eco2-checks``)
+   * - T4
+     - The plan said a ``TOPK`` = 0 token takes the greedy path today. Only
+       ``TEMP`` = 0 does: ``TOPK`` = 0 at a nonzero ``TEMP`` ran a one-entry
+       weight pass, draw and pick of about 25 cycles.
+     - low
+     - Wording. The specification gives the sampling time for ``TEMP`` = 0,
+       ``TOPK`` = 1 and ``TOPK`` = K or 0 (plan, Metal-only ECO 2).
+     - ``+test=limits`` tokens 54 and 55 (``TOPK`` = 0 at ``TEMP`` 0x1000
+       over all K entries, token 95, where ``TOPK`` = 1 gives another) and
+       ``+test=config`` tokens 20 and 21 (``TOPK`` = 1 at ``TEMP`` 0 and at
+       0x0040). The bench does not measure the sampling time itself.
+
