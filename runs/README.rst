@@ -397,3 +397,39 @@ the diagnosis and what followed.
      - 0
      - 65,154 / 65,252 / 66,974
      - R17, R18
+   * - eco2 wire 1
+     - ECO wiring: stopped (ODB-0370, dont_touch spare)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 66,974
+     - R19
+   * - eco2 check 1
+     - ECO checking session, parasitics not read back per corner (wrong reading)
+     - +55.0
+     - \-
+     - -48.9
+     - \-
+     - 0
+     - 66,974
+     - R19
+   * - eco2 try 1
+     - GDS; partial sign-off without the function group, PASS
+     - +34.9 (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - 0
+     - 0
+     - 66,974
+     - R19
+   * - R19 eco2
+     - GDS; sign-off, PASS, recorded
+     - +34.9 (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - 0
+     - 0
+     - 66,974
+     - R19

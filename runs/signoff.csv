@@ -44,3 +44,18 @@ sablefish_g1100,setup_slack_ns,0.03494
 sablefish_g1100,synth_cells,56418
 sablefish_g1100,timed_endpoints,68986
 sablefish_g1100,wire_length_um,519449
+sablefish_g1100_eco2,bench_cycles,67261
+sablefish_g1100_eco2,bench_cycles_per_token,33189
+sablefish_g1100_eco2,cell_area_um2,11243.8
+sablefish_g1100_eco2,core_area_um2,21577.5
+sablefish_g1100_eco2,die_area_um2,33753.3
+sablefish_g1100_eco2,excepted_endpoints,424
+sablefish_g1100_eco2,exceptions,14
+sablefish_g1100_eco2,hold_slack_ns,0.007693
+sablefish_g1100_eco2,max_delays_ns,0.909
+sablefish_g1100_eco2,period_ns,0.909
+sablefish_g1100_eco2,power_mw,59.9477
+sablefish_g1100_eco2,setup_slack_ns,0.03494
+sablefish_g1100_eco2,synth_cells,56174
+sablefish_g1100_eco2,timed_endpoints,68988
+sablefish_g1100_eco2,wire_length_um,519711
