@@ -1169,7 +1169,7 @@ Estimate and outcome
      - Run R19
    * - Cells added, removed, moved, resized
      - 0
-     - see the run record
+     - 0, 0, 0, 0
    * - Spare cells used
      - about five groups
      - 5 cells in 4 groups
@@ -1178,4 +1178,10 @@ Estimate and outcome
      - 21
    * - Masks remade
      - M1 to M5 and V1 to V4 at most
-     - see the run record
+     - V1, M2, V2, M3, V3, M4, V4 and M5; M1 unchanged
+
+M5 and V4 change although no pin net is touched: three of the changed nets
+(the decode, the address OR tree's output and the upper ``tok_data`` tie net)
+had M5 wires in 2.0, which go with their old routing, and the router was
+given M2 to M5. Holding M5 as well would need those nets' unchanged branches
+kept and only the new branch routed, which was not tried.

@@ -141,7 +141,10 @@ Frozen check figures: 0 cells added, removed, resized and moved, 21 nets
 routed again, and 0 changes in ports, pins, pin order, outline, placement,
 base layers, clock tree, and in M6 to M9 and V5 to V8. ``tok_data[31]`` left
 the constant-output list, and the structure check found no unlisted constant
-output; the electrical check found no port without a buffer. The clocks check
+output; the electrical check found no port without a buffer. The remaining
+allowances (``tok_data[30:18]`` constant, ``paddr[1:0]`` unread) still match
+findings on the ECO layout, since the structure check's item for names that
+match nothing passed. The clocks check
 counted 578 port registers on ``clk`` (577 in 2.0: the flag register is new
 among them), with 8.0 ps of port-register skew at SS.
 
