@@ -58,8 +58,12 @@ For the chip:
 * The Liberty models of 2.1 give ``tok_data[31]`` a clock-to-output arc from
   ``clk`` (471.2 ps rising at SS and 276.3 ps at FF for the first table
   entry, against 456.2 and 268.4 ps for ``tok_data[17]``). The other
-  upper bits keep no arc. The 2.0 models lack this arc, so a chip that reads
-  the flag must take the 2.1 views. The LEF abstract is that of 2.0.
+  upper bits keep no arc. The 2.0 models lack this arc: the functional model
+  at SS has 1,102 timing groups in 2.0 and 1,104 in 2.1, the two new ones on
+  ``tok_data[31]``, so a chip that reads the flag must take the 2.1 views.
+  Both sets were built from the same checkout (``make handoff
+  HANDOFF_RUN=g1100``, then ``make handoff``). The LEF abstract is that of
+  2.0.
 * The flag leaves through QN of ``tok_saturated_q``, a spare inverter of
   group 41 and the port's own ``BUFx2`` at the pin, which now switches. The
   tie cell that drove it stays and drives ``tok_data[30:18]``.
