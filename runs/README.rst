@@ -433,3 +433,12 @@ the diagnosis and what followed.
      - 0
      - 66,974
      - R19
+   * - R20 release 2.1
+     - sign-off of 1.0, ECO 1, the grade and ECO 2, release, PASS
+     - +35.5 / +34.5 / +34.9 / +34.9
+     - 0
+     - +7.6 / +7.5 / +7.7 / +7.7
+     - 0
+     - 0
+     - 65,154 / 65,252 / 66,974 / 66,974
+     - R19, R20
