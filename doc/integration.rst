@@ -27,9 +27,10 @@ Release 2.1
 
 Release 2.1 (``sablefish_g1100_eco2``) is the release 2.0 layout with three
 changes to the function, made on metal and via layers only with five of the
-grade's spare gates (plan, Metal-only ECO 2). Its figures come from the
-sign-off runs R19 of its final layout and from the hand-off views that
-``make handoff`` built from that layout.
+grade's spare gates (plan, Metal-only ECO 2). Release 2.1 is commit
+680022a, whose release run R20 rebuilt the same layout. Its figures come from
+the whole sign-off R19 of that layout and from the hand-off views that ``make
+handoff`` built from it.
 
 For software:
 
