@@ -115,16 +115,21 @@ CTS_SETTINGS := TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES FAST_LIB_FILES DONT_US
   MAX_ROUTING_LAYER MIN_CLOCK_LAYER CTS_WIRE_LAYER CTS_TRUNK_BUFFER CTS_TRUNK_STAGES CTS_ROOT_BUFFER CTS_MACRO_BUFFER CTS_MACRO_LEVELS CTS_MACRO_LEAD CTS_ARGS \
   SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_CELLS HOLD_BUFFER_PERCENT TAP_CELL_NAME
 
+# A run may take a tree step of its own (CTS_SCRIPT), with its further inputs and settings.
+CTS_SCRIPT ?= flow/cts.tcl
+CTS_INPUTS ?=
+CTS_EXTRA_SETTINGS ?=
+
 cts: place
 	@mkdir -p $(CTS_DIR)
 	$(STAGE) --name cts --stamp $(CTS_DIR)/.stamp --log $(CTS_DIR)/cts.log \
-	  --inputs $(PLACE_DIR)/$(DESIGN_NAME).odb $(PLACE_DIR)/scan_chains.tsv $(PLACE_DIR)/scan_order.txt $(SDC_FILE) flow/cts.tcl flow/corners.tcl \
-	    flow/scan_restitch.tcl flow/report.tcl flow/report_clocks.tcl flow/supply_check.tcl \
-	  --settings $(CTS_SETTINGS) \
+	  --inputs $(PLACE_DIR)/$(DESIGN_NAME).odb $(PLACE_DIR)/scan_chains.tsv $(PLACE_DIR)/scan_order.txt $(SDC_FILE) $(CTS_SCRIPT) flow/corners.tcl \
+	    flow/scan_restitch.tcl flow/report.tcl flow/report_clocks.tcl flow/supply_check.tcl $(CTS_INPUTS) \
+	  --settings $(CTS_SETTINGS) $(CTS_EXTRA_SETTINGS) \
 	  --outputs $(CTS_DB) $(CTS_DIR)/$(DESIGN_NAME).def \
 	  --fail-on 'WARNING STA-[0-9]+\] .* not found' \
 	  -- env PLACED_DB=$(PLACE_DIR)/$(DESIGN_NAME).odb PLACED_CHAINS=$(PLACE_DIR)/scan_chains.tsv \
-	       PLACED_ORDER=$(PLACE_DIR)/scan_order.txt RESULTS_DIR=$(CTS_DIR) REPORTS_DIR=$(CTS_DIR) $(PNR_COMMAND) flow/cts.tcl
+	       PLACED_ORDER=$(PLACE_DIR)/scan_order.txt RESULTS_DIR=$(CTS_DIR) REPORTS_DIR=$(CTS_DIR) $(PNR_COMMAND) $(CTS_SCRIPT)
 	@cat $(CTS_DIR)/summary.txt
 
 # GLOBAL ROUTE
@@ -363,3 +368,4 @@ ci:
 include flow/handoff.mk
 include flow/eco1.mk
 include flow/eco2.mk
+include flow/lp.mk

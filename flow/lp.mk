@@ -1,0 +1,66 @@
+# POWER RECOVERY (RELEASE 2.2)
+# The release 2.1 copy with the RTL patches of eco/lp is built in a copy of its own and laid out anew
+# at the grade's settings in the release 1.0 slot. RUN=g1100_lp takes the grade's settings
+# (flow/g1100.mk) with the 2.2 sources, its own tree step and the changes below.
+LP_SRC := build/lp/src
+LP_RUN := g1100_lp
+LP_DIR := $(CURDIR)/build/flow/$(LP_RUN)
+LP_SOURCES = $(wildcard eco/lp/*.patch) eco/lp/apply.sh
+LP_SHARED := tb model tests
+
+.PHONY: lp-src check-lp-sources test-check-lp-sources
+
+lp-src: eco2-src
+	@mkdir -p $(LP_DIR)
+	$(STAGE) --name lp-src --stamp $(LP_DIR)/.stamp-src --log $(LP_DIR)/src.log \
+	  --inputs $(LP_SOURCES) $(addprefix $(ECO2_SRC)/,rtl $(LP_SHARED)) \
+	  --outputs $(LP_SRC)/rtl/sf_factor_buffer.sv \
+	  -- eco/lp/apply.sh $(ECO2_SRC) $(LP_SRC)
+
+# The testbench, model and cases of the 2.2 copy must be those of the 2.1 copy, byte for byte.
+check-lp-sources: lp-src
+	scripts/compare_sources.sh $(ECO2_SRC) $(LP_SRC) $(LP_SHARED)
+
+test-check-lp-sources: lp-src
+	tests/lp/test_compare_sources.sh $(ECO2_SRC) $(LP_SRC) $(LP_DIR)/tests
+
+ifneq ($(filter $(LP_RUN)%,$(RUN)),)
+export VERILOG_FILES := $(addprefix $(CURDIR)/$(LP_SRC)/rtl/,$(notdir $(sort $(wildcard rtl/*.sv))))
+SIGNOFF_CONFIG := signoff/sablefish_g1100_lp.toml
+synth: lp-src
+endif
+
+ifneq ($(filter $(LP_RUN)%,$(RUN)),)
+# CLOCK TREE
+# The tree step of the release (flow/lp_cts.tcl) taps the macro gates, places the register gates
+# among their sinks and orders the chains through the tree.
+CTS_SCRIPT := flow/lp_cts.tcl
+CTS_INPUTS := flow/lp_gates.tcl flow/lp_scan_restitch.tcl flow/lp_hold_causes.tcl
+CTS_EXTRA_SETTINGS := MACRO_HALO CTS_MACRO_LEAD_AIM CTS_MACRO_ROUNDS CTS_GATE_SPAN CTS_GATE_MIN_SINKS SCAN_LEAD SCAN_TREE_LEVELS HOLD_CAUSE_SAMPLE
+export CTS_MACRO_LEVELS = 4
+export CTS_MACRO_LEAD = 10
+export CTS_MACRO_LEAD_AIM = 45
+export CTS_MACRO_ROUNDS = 4
+export CTS_GATE_SPAN = 60
+export CTS_GATE_MIN_SINKS = 16
+export SCAN_LEAD = 7
+export SCAN_TREE_LEVELS = 1
+export HOLD_CAUSE_SAMPLE = 600
+
+# ROUTING
+export ROUTING_LAYER_ADJUSTMENTS = M1 0.25 M2 0.10 M3 0.25 M4 0.10 M5 0.25 M6 0.00 M7 0.25
+endif
+
+# MACRO CLOCK GATES
+# Each macro's clock pin must see an edge in exactly the cycles with its ce high, over the workload and
+# the stall case, the lanes must get the words of release 2.1, and a gate enabled one cycle late must fail.
+.PHONY: test-macro-gates
+test-macro-gates: lp-src
+	GATE_SIM_COMMAND='$(GATE_SIM_COMMAND)' tests/lp/run_macro_gate_test.sh $(LP_SRC) $(ECO2_SRC) build/lp_gate_test
+
+# SCAN CHAIN WIRE
+# Release 2.1 chains (run R19 layout), 35,581.8 um in all, from scripts/chain_length.py on the 2.0 order.
+LP_CHAIN_REFERENCE_UM := 35581.8
+.PHONY: chain-length
+chain-length:
+	python3 scripts/chain_length.py --def $(VT_DEF) --order $(CTS_DIR)/scan_order.txt --reference $(LP_CHAIN_REFERENCE_UM)
