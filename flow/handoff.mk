@@ -118,3 +118,61 @@ handoff-views:
 	  --tech-lef $(TECH_LEF) --macro $(MACRO_MASTER) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
 	  --model-mode $(HANDOFF_MODEL_MODE) --obstruction-layers $(HANDOFF_OBSTRUCTION_LAYERS) \
 	  --supply-layers $(HANDOFF_SUPPLY_LAYERS) --tolerance $(HANDOFF_SDC_TOLERANCE)
+
+# TOP-LEVEL CHECK OF THE HAND-OFF
+# The views are read into a top session that instantiates the block from its LEF and Liberty, and each
+# port's slack there is compared with the block's own at the same corner. A difference over the tolerance
+# must be listed with its cause.
+HANDOFF_TOP_VIEWS ?= $(HANDOFF_DIR)
+HANDOFF_TOP_DIR := $(CURDIR)/build/handoff_top
+HANDOFF_TOP_TOLERANCE := 5
+HANDOFF_TOP_ALLOWED ?= $(CURDIR)/tests/handoff/allowed_$(HANDOFF_RUN).tsv
+HANDOFF_TOP_MODULE := $(DESIGN_NAME)_top_check
+HANDOFF_TOP_NETLIST := $(HANDOFF_TOP_DIR)/$(HANDOFF_TOP_MODULE).v
+HANDOFF_TOP_FINAL = $(FINAL_DB) $(foreach corner,$(HANDOFF_CORNERS),$(FINAL_DIR)/$(DESIGN_NAME)_$(corner).spef)
+HANDOFF_TOP_VIEW_FILES = $(HANDOFF_TOP_VIEWS)/lef/$(DESIGN_NAME).lef $(HANDOFF_TOP_VIEWS)/work/sdc_$(HANDOFF_MODEL_MODE)_ports.tsv \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_VIEWS)/lib/$(DESIGN_NAME)_$(HANDOFF_MODEL_MODE)_$(corner).lib \
+    $(HANDOFF_TOP_VIEWS)/sdc/$(DESIGN_NAME)_$(HANDOFF_MODEL_MODE)_$(corner).sdc)
+HANDOFF_TOP_ENV = env RUN=$(RUN) MODE=$(HANDOFF_MODEL_MODE) CORNER=$$corner CORNER_LIB_FILES="$(HANDOFF_CORNER_LIBS)" \
+  NUM_CORES=$(NUM_CORES) HANDOFF_TOP_DIR=$(HANDOFF_TOP_DIR)/$$corner FINAL_DB=$(FINAL_DB) \
+  FINAL_SPEF_STEM=$(FINAL_DIR)/$(DESIGN_NAME) MODE_SDC=$(CURDIR)/constraints/$(HANDOFF_SDC_PREFIX)$(HANDOFF_MODEL_MODE).sdc \
+  HANDOFF_PORT_REFERENCE=$(HANDOFF_TOP_VIEWS)/work/sdc_$(HANDOFF_MODEL_MODE)_ports.tsv \
+  BLOCK_LEF=$(HANDOFF_TOP_VIEWS)/lef/$(DESIGN_NAME).lef \
+  BLOCK_LIBERTY=$(HANDOFF_TOP_VIEWS)/lib/$(DESIGN_NAME)_$(HANDOFF_MODEL_MODE)_$$corner.lib \
+  BLOCK_SDC=$(HANDOFF_TOP_VIEWS)/sdc/$(DESIGN_NAME)_$(HANDOFF_MODEL_MODE)_$$corner.sdc \
+  TOP_NETLIST=$(HANDOFF_TOP_NETLIST) TOP_MODULE=$(HANDOFF_TOP_MODULE)
+
+.PHONY: handoff-top test-handoff-top
+
+# Both corners are compared before the target fails, so that both tables are whole.
+ifeq ($(RUN),$(HANDOFF_RUN))
+handoff-top:
+	@for file in $(HANDOFF_TOP_FINAL) $(HANDOFF_TOP_VIEW_FILES) $(HANDOFF_TOP_ALLOWED); do \
+	  [ -e $$file ] || { echo "handoff-top: $$file is missing" >&2; exit 1; }; done
+	python3 scripts/handoff_top.py --lef $(HANDOFF_TOP_VIEWS)/lef/$(DESIGN_NAME).lef --macro $(DESIGN_NAME) \
+	  --top $(HANDOFF_TOP_MODULE) --out $(HANDOFF_TOP_NETLIST)
+	@failed=; for corner in $(HANDOFF_CORNERS); do \
+	  for view in layout model; do \
+	    $(STAGE) --name handoff-top-$$view-$$corner --stamp $(HANDOFF_TOP_DIR)/$$corner/.stamp-$$view \
+	      --log $(HANDOFF_TOP_DIR)/$$corner/$$view.log \
+	      --inputs $(HANDOFF_TOP_FINAL) $(HANDOFF_TOP_VIEW_FILES) $(HANDOFF_TOP_NETLIST) $(CURDIR)/constraints/$(HANDOFF_SDC_PREFIX)$(HANDOFF_MODEL_MODE).sdc \
+	        flow/handoff_top.tcl flow/corners.tcl \
+	      --outputs $(HANDOFF_TOP_DIR)/$$corner/$${view}_ports.tsv \
+	      $(HANDOFF_FAIL_ON) \
+	      -- $(HANDOFF_TOP_ENV) HANDOFF_TOP_VIEW=$$view $(PNR_COMMAND) flow/handoff_top.tcl || exit 1; \
+	  done; \
+	  python3 scripts/handoff_top_compare.py --layout $(HANDOFF_TOP_DIR)/$$corner/layout_ports.tsv \
+	    --model $(HANDOFF_TOP_DIR)/$$corner/model_ports.tsv --allowed $(HANDOFF_TOP_ALLOWED) --corner $$corner --run $(RUN) \
+	    --tolerance $(HANDOFF_TOP_TOLERANCE) --table $(HANDOFF_TOP_DIR)/$$corner/comparison.tsv \
+	    --report $(HANDOFF_TOP_DIR)/$$corner/comparison.txt --draft $(HANDOFF_TOP_DIR)/$$corner/unlisted.tsv \
+	    || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "handoff-top: the hand-off views differ from run $(RUN) beyond the list at:$$failed" >&2; exit 1; fi
+else
+handoff-top:
+	$(MAKE) --no-print-directory handoff-top RUN=$(HANDOFF_RUN)
+endif
+
+test-handoff-top:
+	env PNR_COMMAND='$(PNR_COMMAND)' HANDOFF_RUN=$(HANDOFF_RUN) HANDOFF_TOP_VIEWS=$(HANDOFF_TOP_VIEWS) \
+	  HANDOFF_TOP_ALLOWED=$(HANDOFF_TOP_ALLOWED) NUM_CORES=$(NUM_CORES) tests/handoff/test_handoff_top.sh
