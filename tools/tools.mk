@@ -18,6 +18,3 @@ SCAN_SIM_COMMAND = poppy sim --timescale 1ns/1ps -nospecify --threads 1 --build-
 
 # ECO PATCH LOGIC: gatesyn on the patch alone, timed against its SDC
 PATCH_SYNTH_COMMAND = gatesyn tools/eco_patch.tcl
-
-# MACRO GATE SIMULATION: poppy on the 2.2 and 2.1 RTL with the testbench's models
-GATE_SIM_COMMAND = tools/sim_gate_test.sh
