@@ -2,6 +2,7 @@ include flow/config.mk
 include tools/tools.mk
 include flow/g1100.mk
 include tools/g1100.mk
+include tools/lp.mk
 
 RUN ?= current
 RUN_DIR := $(CURDIR)/build/flow/$(RUN)
