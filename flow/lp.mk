@@ -64,3 +64,38 @@ LP_CHAIN_REFERENCE_UM := 35581.8
 .PHONY: chain-length
 chain-length:
 	python3 scripts/chain_length.py --def $(VT_DEF) --order $(CTS_DIR)/scan_order.txt --reference $(LP_CHAIN_REFERENCE_UM)
+
+# HOLD CELL TARGET
+# At most 4,500 hold delay cells, a quarter fewer than release 2.1's 5,936, read from the class report
+# of the same stage.
+LP_HOLD_CELLS_MAX ?= 4500
+.PHONY: hold-cell-target
+hold-cell-target: hold-cells
+	@cells=$$(sed -n 's/^hold cells *\([0-9][0-9]*\),.*/\1/p' $(OWN_REPORTS)/hold_cells.txt); \
+	if [ -z "$$cells" ]; then echo "hold-cell-target: no count in $(OWN_REPORTS)/hold_cells.txt" >&2; exit 1; fi; \
+	echo "hold cells $$cells against at most $(LP_HOLD_CELLS_MAX)"; [ $$cells -le $(LP_HOLD_CELLS_MAX) ]
+
+ifneq ($(filter $(LP_RUN)%,$(RUN)),)
+PROJECT_CHECKS := scan-shift vt-util clock-report stall-broadcast hold-cell-target check-spares test-check-spares \
+  chain-length
+endif
+
+# BUILD AND SIGN-OFF
+# The release's final database and GDS, its sign-off and the project's checks on its layout, with the
+# source comparison and the macro gate test; all must pass.
+.PHONY: lp signoff-lp own-checks-lp
+lp:
+	$(MAKE) --no-print-directory gds RUN=$(LP_RUN)
+
+own-checks-lp:
+	@failed=; for check in check-lp-sources test-check-lp-sources test-macro-gates; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	$(MAKE) --no-print-directory project-checks RUN=$(LP_RUN) || failed="$$failed project-checks"; \
+	if [ -n "$$failed" ]; then echo "release 2.2 own checks failed:$$failed" >&2; exit 1; fi
+
+LP_STATUS := $(LP_DIR)/signoff.status
+signoff-lp: lp
+	@rm -f $(LP_STATUS)
+	signoff run signoff/sablefish_g1100_lp.toml $(SIGNOFF_FLAGS) || echo "sign-off, exit $$?" >> $(LP_STATUS)
+	$(MAKE) --no-print-directory own-checks-lp || echo own >> $(LP_STATUS)
+	@if [ -e $(LP_STATUS) ]; then echo "release 2.2 sign-off failed: $$(cat $(LP_STATUS))" >&2; exit 1; fi
