@@ -7,7 +7,8 @@ S1 to S6, the closure of the layout added C1 to C9, and the review of the
 release 1.1 change request (ECO 1) added E1 to E5 and the rows after them, and the plan
 of the 1,100 MHz grade (release 2.0) added G1 to G5, with G6 and the rows after
 them from working its cases through the first layouts. The metal-only change
-request of release 2.1 (ECO 2) added T1 to T4. Each row gives the failing case, its severity, what the
+request of release 2.1 (ECO 2) added T1 to T4, and the power recovery of
+release 2.2 added P1 to P3. Each row gives the failing case, its severity, what the
 specification now says, and the testbench run or flow run that covers it. The
 runs are the plusargs of the testbench (``+test=NAME``) and the records in
 ``runs/``.
@@ -463,4 +464,49 @@ runs are the plusargs of the testbench (``+test=NAME``) and the records in
        over all K entries, token 95, where ``TOPK`` = 1 gives another) and
        ``+test=config`` tokens 20 and 21 (``TOPK`` = 1 at ``TEMP`` 0 and at
        0x0040). The bench does not measure the sampling time itself.
-
+   * - P1
+     - A macro gate (``ICGx1``, the only clock gate the flow allows) driving
+       the 25 fF macro clock pin gives an edge of about 300 ps at SS, over the
+       60 ps clock slew limit. The released tree step also reconnects every
+       macro clock pin to a buffer on the ungated tree, so the gates would
+       drive nothing and save nothing.
+     - high
+     - The release's own tree step (``flow/lp_cts.tcl``) takes each gate off
+       the clock before the tree, feeds it from the net four levels above the
+       nearest ungated leaf, and puts it with the macro's own ``BUFx6f`` beside
+       the clock pin. The lead over the macro's input registers is read with
+       the gate in the path, the gate moves up the tree (never onto the
+       trunk) to aim at 45 ps, and the stage fails if any lead is under
+       10 ps at FF after the last move.
+     - R22: sign-off clocks check; lead 13.1 to 39.7 ps at FF after the last
+       move (``sram_clocks.txt``); per-instance power of the six macros. R21
+       trial at density 0.58 stopped on the lead check (0.4 ps).
+   * - P2
+     - Zero skew does not remove the register-to-register hold cells. A direct
+       path between two gated banks with about 127 ps of unshared clock on
+       each side needs about 37 ps at FF against about 35 ps of clock to QN
+       and wire.
+     - high
+     - Register gates are placed at the middle of their sinks before the
+       tree, and a gate whose registers span more than 60 um is copied, one
+       copy per column of sinks, so that banks that talk directly hang under
+       nearby copies. Target 4,500 hold cells, reported by class with
+       endpoints.
+     - R21 global-route trials on one placement: 2,105 hold cells after the
+       tree with the copies against 3,126 without; R22 final 3,947 cells
+       (``make hold-cell-target``), register to register 2,623 on 1,989
+       endpoints against 3,560 on 2,767 in 2.1.
+   * - P3
+     - Chains ordered by falling clock arrival differ by about 0.2 ps between
+       neighbours, below the error of placement-time arrivals, while their
+       clock paths part above the gates, so each crossing keeps about one
+       hold cell, and the order jumps across the band.
+     - medium
+     - After the tree each chain takes every leaf under one parent buffer
+       before it leaves it, groups nearest first, and enters a new group at a
+       leaf clocked at least 7 ps earlier where one exists.
+     - R22: scan-input hold cells 304 on 256 endpoints against 1,048 on 746
+       in 2.1. The chain wire is 46,033 um, 29.4% over 2.1's 35,582 um
+       against a 10% bound (open, ``make chain-length``); the same placement
+       ordered by location alone gives 41,091 um with 511 scan endpoints
+       short of hold before repair (R21).

@@ -6,7 +6,8 @@ It is written so that a testbench can be built from it and from the number
 formats in the specification. Every rule that a test needs is
 given once, here or there.
 
-It describes release 2.1. The releases differ as follows, and each difference
+It describes releases 2.1 and 2.2, which are the same at every port and
+register. The releases differ as follows, and each difference
 is marked with its release below. Ports, pins and throughput are the same in
 every release.
 
@@ -25,6 +26,10 @@ every release.
      - ``tok_data[31]`` carries the token's SATURATED flag, a ``TOPK`` of 0
        is applied as K (no top-k limit) instead of 1, and ``ID[15:8]`` reads
        0x03. The layout is release 2.0 changed in metal only
+   * - 2.2
+     - Same function as 2.1, ``ID`` included. Each macro is clocked only in
+       the cycles in which it reads or writes, which is not visible at the
+       ports
 
 Ports
 -----

@@ -1185,3 +1185,135 @@ M5 and V4 change although no pin net is touched: three of the changed nets
 had M5 wires in 2.0, which go with their old routing, and the router was
 given M2 to M5. Holding M5 as well would need those nets' unchanged branches
 kept and only the new branch routed, which was not tried.
+
+Power recovery (release 2.2)
+----------------------------
+
+Release 2.2 is the release 2.1 function with a clock gate in front of each
+macro, laid out anew at the grade's settings in the release 1.0 slot. Its
+configuration and level is ``sablefish_g1100_lp``. The RTL is the 2.1 copy
+with the patch set ``eco/lp/`` applied by ``eco/lp/apply.sh``
+(``build/lp/src``), which may change files under ``rtl/`` only. The testbench,
+model and cases are those of the 2.1 copy, and ``make check-lp-sources``
+compares them byte for byte. The files that build 1.0, 1.1, 2.0 and 2.1 stay
+as they are.
+
+Macro clocks
+~~~~~~~~~~~~
+
+In 2.1 every macro clock pin runs on the free-running ``clk``, and the macro's
+Liberty puts 1.345 pJ on each clock edge whether ``ce_in`` is high or not
+(2.96 mW a macro at 1.1 GHz). The extra-row pair reads 256 words and takes
+about 256 write beats a token, so it is idle about 98% of the workload.
+
+* Each macro gets an ``sf_clock_gate`` (``g_port[m].u_macro_gate``) enabled by
+  its own ``ce_q``, the flop that drives ``ce_in``. The gate's latch samples
+  ``ce_q`` in the low phase before the edge at which the macro samples
+  ``ce_in``, so the macro sees an edge in exactly the cycles in which it reads
+  or writes. ``ce_in`` stays connected.
+* The read data after a cycle with ``ce_in`` low was already undefined
+  (Memories), so the held output changes nothing at the lanes.
+* SE is on ``scan_en`` as on every other gate, so the macros are clocked in
+  shift as before.
+
+``make test-macro-gates`` simulates the workload and the stall case on the 2.2
+RTL. Each macro clock pin must see one rising edge in each cycle with its
+``ce_in`` high and none in the others, and the lanes must take the same words
+as on the 2.1 RTL. A copy with the gate enabled one cycle late must fail.
+
+Clock tree of the release
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The released tree step (``flow/cts.tcl``) would reconnect each macro clock pin
+to a buffer on the ungated tree and leave the gates driving nothing. An
+``ICGx1`` at the pin would give an edge of about 300 ps at SS. Release 2.2 has
+its own tree step, ``flow/lp_cts.tcl``:
+
+* The macro gates come off the clock before the tree. After it, each is fed
+  from the net four levels above the ungated leaf nearest to its macro's clock
+  pin, and is placed with the macro's ``BUFx6f`` (``sram_clock_N``) beside the
+  pin, so that the tree buffer drives the long wire and the gate drives only
+  the buffer.
+* The macro must lead the registers that launch into it. The lead is read at
+  FF with the gate in the path. A gate whose macro leads by under 45 ps moves
+  one level up, but never onto the trunk, whose nets cross the sampler's
+  crowded middle (an earlier trial that took the trunk overflowed there). The
+  stage fails if any lead is under 10 ps at FF after repair and legalization,
+  the last moves of the stage.
+* Register gates are placed at the middle of their sinks before the tree. A
+  gate whose registers span more than 60 um in x is copied, one copy for each
+  column of sinks of equal count (at least 16 sinks a copy). Banks that talk
+  directly then hang under copies that stand side by side, and the clock path
+  that the two registers do not share gets shorter. The copies have the same
+  enable, test enable and clock as their gate.
+* The chains are restitched after the tree. The leaves under one parent
+  buffer are taken together, the groups nearest first from the west end, and
+  a chain enters a new group at a leaf clocked at least 7 ps earlier at FF
+  than the one it leaves, where one exists.
+* ``M2`` keeps 0.10 and ``M6`` all of its tracks at global route. With the
+  copies' clock nets on M6, the grade's 0.15 and 0.05 left 10 gcells one or
+  two tracks over capacity in the band's middle (run R21).
+
+Hold cells by class
+~~~~~~~~~~~~~~~~~~~
+
+The target is 4,500 hold cells, a quarter fewer than 2.1's 5,936, checked by
+``make hold-cell-target``. Figures are from ``make hold-cells`` on the final
+layout (R19 for 2.1, R22 for 2.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Class
+     - 2.1 cells (endpoints)
+     - 2.2 cells (endpoints)
+     - Cause in 2.2
+   * - Scan inputs
+     - 1,048 (746)
+     - 304 (256)
+     - steps between leaf groups whose clock paths part above a gate
+   * - SRAM pins
+     - 483 (464)
+     - 52 (52)
+     - the two extra macros lead by 13 and 22 ps, under the 45 ps aim
+   * - Ports
+     - 845 (414)
+     - 967 (424)
+     - the budgets' minimum delay of 0, unchanged
+   * - Register to register
+     - 3,560 (2,767)
+     - 2,623 (1,989)
+     - skew between gated and ungated branches, mostly capture later
+   * - Reset synchronizer
+     - 0
+     - 1 (1)
+     - one status handshake stage
+   * - Total
+     - 5,936
+     - 3,947
+     -
+
+Before hold repair, the tree step writes ``hold_need.txt`` and
+``hold_causes.tsv``: the endpoints under the 7 ps margin by class and, for a
+sample of register endpoints, the skew and the unshared clock path on each
+side. In R22, 456 of the 485 sampled register endpoints had the capture
+clock later, by 7.2 ps on average, with 115 ps (launch) and 122 ps (capture)
+of unshared clock. Those are the causes that the next change must take on:
+the branches of the copies are still built apart, and the gated and ungated
+branches are not yet built to one insertion delay.
+
+The chain wire is 46,033 um against 35,582 um in 2.1, 29.4% more, over the
+10% bound. The copies spread the gated leaves across the band, so an order by
+location alone on the same placement already gives 41,091 um (+15.5%), and
+then leaves 511 scan endpoints short of hold before repair instead of 164.
+The bound stays open.
+
+Power
+~~~~~
+
+The budget is 55.0 mW on the workload. 59.9 mW in 2.1 less about 5.8 mW for
+the idle extra-row clocks gives 54.1 mW, and the factor macros, busy about 97%
+of the workload, give about 0.3 mW more. Figures by group and by macro are in
+run record R22, and the macro figures are estimates, because the macro's
+Liberty is typical only.

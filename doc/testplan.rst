@@ -1248,3 +1248,47 @@ Known gaps
 * ``config`` has no ``tok_ready`` idle cycles, so its ``TOPK`` 0 tokens are
   checked at the transfer only.
 * Only K = 96 was simulated.
+
+Release 2.2
+-----------
+
+Release 2.2 changes the RTL only inside the factor buffer: each macro's clock
+pin is driven by its own clock gate on its ``ce`` flop. The testbench, model
+and cases are those of release 2.1 byte for byte (``make
+check-lp-sources``), so the sign-off's bench, coverage and mutants run the
+2.1 bench on the 2.2 RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Check
+     - What it shows
+   * - ``make check-lp-sources``
+     - ``tb/``, ``model/`` and ``tests/`` of the 2.2 copy equal those of the
+       2.1 copy. ``make test-check-lp-sources`` changes one line in the
+       testbench, the model and a case file in turn, and each must fail.
+   * - ``make test-macro-gates``
+     - Over the whole ``workload`` (67,593 cycles) and ``stalls`` (14,923
+       cycles, 9,163 with the stall high) cases on the 2.2 RTL, each macro
+       clock pin has one rising edge in each cycle with its ``ce_in`` high and
+       none in the others. The lane words equal those of the same runs on the
+       2.1 RTL in every cycle with ``lane_valid`` high. A copy with the gate
+       enabled from a flop one cycle behind ``ce_q`` must fail, and does (240
+       clock mismatches, 66,492 lane mismatches).
+   * - Sign-off bench, coverage and mutants on ``sablefish_g1100_lp``
+     - The 12 runs of the 2.1 bench on the 2.2 RTL.
+
+Known gaps
+~~~~~~~~~~
+
+* The gate test is a zero-delay simulation with the testbench's own model of
+  the clock gate. Glitches, the latch's timing and the gate's skew against
+  the macro are left to the sign-off's timing checks.
+* ``scan_en`` stays 0 in the gate test, so the gates' SE path is seen only by
+  the scan shift check.
+* In cycles with ``lane_valid`` low the 2.1 lane row is X while 2.2 holds its
+  last word. The comparison accepts that difference only where the 2.1 row
+  holds X.
+* No drawn mutant falls in the new gate instances. The late-gate copy stands
+  in for one.
