@@ -442,3 +442,22 @@ the diagnosis and what followed.
      - 0
      - 65,154 / 65,252 / 66,974 / 66,974
      - R19, R20
+   * - R21 lp trials
+     - tree-step trials at global route, t1 to t6 (R21)
+     - +24.8 to +33.2 (placement and global route)
+     - 0
+     - +7.0 to +7.9 (flow)
+     - 0 to 23 gcells
+     - \-
+     - 63,528 to 65,222
+     - R21
+   * - R22 lp
+     - GDS; sign-off, PASS, recorded
+     - +35.8 (sign-off)
+     - 0
+     - +4.5 (sign-off)
+     - 0
+     - 0
+     - 65,225
+     - R22
+
