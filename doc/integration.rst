@@ -7,9 +7,10 @@ places it eight times, once per cluster, as a flat ASAP7 hard block with a
 standard cells in release 1.1 (65,154 in 1.0, flow summary) and six
 ``fakeram_256x128`` macros. Release 2.0 is its 1.1 GHz speed grade in the
 same outline and pins, with 66,974 cells. Release 2.1 is release 2.0 changed
-in metal only.
+in metal only, and release 2.2 is the 2.1 function laid out anew with gated
+macro clocks, 65,225 cells.
 
-Apart from the sections Release 2.1, Release 2.0 and Release 1.1, these notes describe the release 1.0
+Apart from the sections Release 2.2, Release 2.1, Release 2.0 and Release 1.1, these notes describe the release 1.0
 layout, the final database with checksum 80272405924f in the views' README of
 that release (``make handoff HANDOFF_RUN=current``). Its scan
 chains are stitched again after the clock tree, its SRAM clock buffers are
@@ -21,6 +22,44 @@ the report or session that gave it. Our timing sessions read that database
 with its SPEF and then the project's constraints. Sign-off figures come from
 the whole sign-off run R09 on this layout.
 Figures of earlier layouts name their run.
+
+Release 2.2
+-----------
+
+Release 2.2 (``sablefish_g1100_lp``) has the function of release 2.1 and is
+laid out anew in the same slot, with a clock gate in front of each macro and
+fewer hold cells (plan, Power recovery). It is not released yet. Its figures
+come from the whole sign-off R22 of its layout.
+
+For software nothing changes: ports, registers, ``ID`` (0x5346_0360), timing
+budgets and behaviour are those of 2.1.
+
+For the chip:
+
+* Outline, ports, pins and pin order are those of release 1.0, as in 2.0 and
+  2.1 (frozen check of R22). Everything inside the core is new, so the 2.2
+  views replace the 2.1 ones as a whole, and a metal-only change of 2.1 does
+  not apply to 2.2.
+* Power on the workload is 54.83 mW a block against 59.9 mW in 2.1, so the
+  eight instances draw about 438.7 mW against 479.2 mW. Per block, the two
+  extra-row macros fall to 0.16 mW each by their Liberty (plus the 3.3 mW
+  access allowance of the limits, which the sign-off adds to every macro),
+  and the four factor macros stay at 3.06 to 3.12 mW. All macro figures are
+  estimates on a typical-only view.
+* IR drop reads 2.21% on the worst rail, against the 3% shared with the
+  chip's grid, and the block's supply pins are those of 2.1.
+* The 48 spare groups of the grade are placed again with the same contents
+  and rules, so 2.2 can take metal-only changes too, but at new places: a
+  change must take the groups from the 2.2 DEF.
+* The hand-off views of 2.2 have not been built and read into a top session
+  yet (``make handoff`` now builds 2.2 by default; ``HANDOFF_RUN=g1100_eco2``
+  gives 2.1). On the 2.1 views the top session found two faults of the
+  timing models, which apply to 2.2 until they are mended: the
+  clock-to-output arcs carry no derate, so outputs read 22 to 31 ps early at
+  SS on ``clk``, and the reset inputs' setup arc includes the clock latency
+  to the first synchronizer stage, so the top reads it 105 to 307 ps better
+  than the block. A top must time ``rst_n`` and ``presetn`` against the
+  block's own bound of one ``clk`` period.
 
 Release 2.1
 -----------
