@@ -49,6 +49,12 @@ export HOLD_CAUSE_SAMPLE = 600
 
 # ROUTING
 export ROUTING_LAYER_ADJUSTMENTS = M1 0.25 M2 0.10 M3 0.25 M4 0.10 M5 0.25 M6 0.00 M7 0.25
+
+# ECO
+# The sign-off times each input port against a reference register of its own choosing and read the
+# wr_addr[6] path into this flop at +4.5 ps at FF, where the ECO's reference gave +8.1 (run R22). The
+# pin gets a buffer of its own, so that the 6 ps kept for flat chip timing holds there too.
+export ECO_HOLD_PINS = u_writer.pin[75]$$_DFF_P_/D
 endif
 
 # MACRO CLOCK GATES
