@@ -8,7 +8,7 @@ standard cells in release 1.1 (65,154 in 1.0, flow summary) and six
 ``fakeram_256x128`` macros. Release 2.0 is its 1.1 GHz speed grade in the
 same outline and pins, with 66,974 cells. Release 2.1 is release 2.0 changed
 in metal only, and release 2.2 is the 2.1 function laid out anew with gated
-macro clocks, 65,225 cells.
+macro clocks, 65,226 cells.
 
 Apart from the sections Release 2.2, Release 2.1, Release 2.0 and Release 1.1, these notes describe the release 1.0
 layout, the final database with checksum 80272405924f in the views' README of
@@ -29,7 +29,7 @@ Release 2.2
 Release 2.2 (``sablefish_g1100_lp``) has the function of release 2.1 and is
 laid out anew in the same slot, with a clock gate in front of each macro and
 fewer hold cells (plan, Power recovery). It is not released yet. Its figures
-come from the whole sign-off R22 of its layout.
+come from the whole sign-off R23 of its layout.
 
 For software nothing changes: ports, registers, ``ID`` (0x5346_0360), timing
 budgets and behaviour are those of 2.1.
@@ -37,11 +37,11 @@ budgets and behaviour are those of 2.1.
 For the chip:
 
 * Outline, ports, pins and pin order are those of release 1.0, as in 2.0 and
-  2.1 (frozen check of R22). Everything inside the core is new, so the 2.2
+  2.1 (frozen check of R23). Everything inside the core is new, so the 2.2
   views replace the 2.1 ones as a whole, and a metal-only change of 2.1 does
   not apply to 2.2.
 * Power on the workload is 54.83 mW a block against 59.9 mW in 2.1, so the
-  eight instances draw about 438.7 mW against 479.2 mW. Per block, the two
+  eight instances draw about 438.7 mW against 479.6 mW. Per block, the two
   extra-row macros fall to 0.16 mW each by their Liberty (plus the 3.3 mW
   access allowance of the limits, which the sign-off adds to every macro),
   and the four factor macros stay at 3.06 to 3.12 mW. All macro figures are

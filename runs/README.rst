@@ -460,4 +460,13 @@ the diagnosis and what followed.
      - 0
      - 65,225
      - R22
+   * - R23 lp
+     - GDS with the port hold buffer; sign-off, PASS, recorded
+     - +35.8 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - 0
+     - 0
+     - 65,226
+     - R23
 

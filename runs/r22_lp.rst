@@ -106,8 +106,9 @@ delay of 0 against the clock of its own reference register
 (``u_buffer.g_skid[1].row_q[185]``, 198.1 ps), while the flow's ECO reads the
 SDC's reference, and measured +8.1 ps on the same path. Every hold path that
 starts and ends inside the block has +7.4 ps or more. The 6 ps kept for flat
-chip timing therefore holds inside the block but not on this port path, which
-stays open (``signoff/pending``).
+chip timing therefore held inside the block but not on this port path. The
+ECO stage then gave that D pin a buffer of its own (``ECO_HOLD_PINS`` in
+``flow/lp.mk``), and run R23 signed off the result.
 
 Own checks
 ----------
