@@ -108,3 +108,10 @@ Own checks
 
 ``make own-checks-lp`` on the R23 layout passed everything except
 ``chain-length`` (46,033 um, +29.4%), as in R22.
+
+CI
+--
+
+CI on a clean checkout of c5c630e (``.ci/run`` with an empty HOME, six jobs)
+passed 10 steps in 10 min 43 s (``runs/excerpts/r23_ci.txt``).
+
