@@ -5,7 +5,7 @@ set out_dir $::env(HANDOFF_TOP_DIR)
 file mkdir $out_dir
 
 # The model view reads the hand-off views under the top, and the layout view the block's final database.
-# The layout is timed in the final stage's two-corner session, because with one corner the budget helper
+# The layout is timed in the final stage's two-corner session, because with one corner the budget procedure of the SDC
 # picks another reference pin than it did for the hand-off SDC.
 if {$view eq "model"} {
   # LIBRARIES OF ONE CORNER
