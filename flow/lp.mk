@@ -33,18 +33,21 @@ endif
 ifneq ($(filter $(LP_RUN)%,$(RUN)),)
 # CLOCK TREE
 # The tree step of the release (flow/lp_cts.tcl) taps the macro gates, places the register gates
-# among their sinks and orders the chains through the tree.
+# among their sinks and orders the chains by location, priced by the hold of each step between leaves.
 CTS_SCRIPT := flow/lp_cts.tcl
-CTS_INPUTS := flow/lp_gates.tcl flow/lp_scan_restitch.tcl flow/lp_hold_causes.tcl
-CTS_EXTRA_SETTINGS := MACRO_HALO CTS_MACRO_LEAD_AIM CTS_MACRO_ROUNDS CTS_GATE_SPAN CTS_GATE_MIN_SINKS SCAN_LEAD SCAN_TREE_LEVELS HOLD_CAUSE_SAMPLE
+CTS_INPUTS := flow/lp_gates.tcl flow/lp_scan_restitch.tcl scripts/scan_order.py flow/lp_hold_causes.tcl
+CTS_EXTRA_SETTINGS := MACRO_HALO CTS_MACRO_LEAD_AIM CTS_MACRO_ROUNDS CTS_GATE_SPAN CTS_GATE_MIN_SINKS SCAN_SLACK_UM SCAN_WEIGHT SCAN_NEED_PS SCAN_DERATE \
+  HOLD_CAUSE_SAMPLE
 export CTS_MACRO_LEVELS = 4
 export CTS_MACRO_LEAD = 10
 export CTS_MACRO_LEAD_AIM = 45
 export CTS_MACRO_ROUNDS = 4
 export CTS_GATE_SPAN = 60
 export CTS_GATE_MIN_SINKS = 16
-export SCAN_LEAD = 7
-export SCAN_TREE_LEVELS = 1
+export SCAN_SLACK_UM = 20
+export SCAN_WEIGHT = 3
+export SCAN_NEED_PS = 2
+export SCAN_DERATE = 0.05
 export HOLD_CAUSE_SAMPLE = 600
 
 # ROUTING

@@ -1,34 +1,16 @@
 set block [ord::get_db_block]
 
-# CHAINS IN TREE ORDER
-# The clk flops are grouped by their leaf net, and the leaves by the tree buffer SCAN_TREE_LEVELS
-# above them. A chain takes every leaf of such a group before it leaves it, so that neighbouring
-# leaves share that buffer and the clock path that the two flops of a shift step do not share stays
-# short. The groups are taken nearest first from the west end, as are the leaves within a group and
-# the flops within a leaf, which keeps the chains' wire near that of an order by location alone.
-# Where the chain enters a new group, the first leaf taken is one that the tree clocks at least
-# SCAN_LEAD ps earlier at FF than the leaf that the chain leaves, where one exists, so that the
-# shift step across the change holds without a delay cell. The sequence is cut into SCAN_CHAINS_CLK
-# chains of equal length, and the pclk chain keeps its order.
+# CHAINS BY LOCATION, PRICED BY HOLD
+# The clk flops are taken leaf by leaf, so that most shift steps run between flops of one leaf. The
+# next leaf is chosen among those whose nearest flop lies within SCAN_SLACK_UM of the nearest one,
+# by its distance plus SCAN_WEIGHT um for each ps by which the step from the last leaf would lack
+# hold at FF beyond SCAN_NEED_PS: the capture leaf's arrival less the launch leaf's, plus
+# SCAN_DERATE on the clock path that the two leaves do not share (scripts/scan_order.py). A leaf's
+# flops are taken nearest first and that walk is shortened by 2-opt. The sequence is cut into
+# SCAN_CHAINS_CLK chains of equal length, and the pclk chain keeps its order.
 proc centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc nearest {x y items} {
-  set best -1
-  set best_distance 0
-  set index 0
-  foreach item $items {
-    lassign [lindex $item 0] item_x item_y
-    set distance [expr {abs($item_x - $x) + abs($item_y - $y)}]
-    if {$best < 0 || $distance < $best_distance} {
-      set best $index
-      set best_distance $distance
-    }
-    incr index
-  }
-  return $best
 }
 
 # Members of each chain from the first stitch, and its clock.
@@ -96,97 +78,66 @@ proc tree_parent {net} {
   return [$input getNet]
 }
 
-# Leaves under one parent SCAN_TREE_LEVELS levels up form a group. Distances are taken to the middle
-# of each leaf's flops, and to a group's nearest leaf.
-set groups [dict create]
-set middles [dict create]
+# The tree above the leaves, with the arrival at FF at each net's driver; the clock port's net is
+# the root at 0 ps.
+set tree [dict create]
 set leaf_arrival [dict create]
 dict for {leaf flops} $leaves {
-  set up [$block findNet $leaf]
-  for {set level 0} {$level < $::env(SCAN_TREE_LEVELS)} {incr level} {
-    set parent [tree_parent $up]
-    if {$parent eq "NULL"} break
-    set up $parent
-  }
-  dict lappend groups [$up getName] $leaf
-  set sum_x 0
-  set sum_y 0
-  foreach inst $flops {
-    lassign [centre $inst] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  dict set middles $leaf [list [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]]
   dict set leaf_arrival $leaf [clock_midpoint [get_pins [[lindex $flops 0] getName]/CLK]]
-}
-
-proc leaf_distance {x y leaf} {
-  lassign [dict get $::middles $leaf] leaf_x leaf_y
-  expr {abs($leaf_x - $x) + abs($leaf_y - $y)}
-}
-
-proc closest_leaf {x y leaves} {
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    set distance [leaf_distance $x $y $leaf]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
+  set net [$block findNet $leaf]
+  while {$net ne "NULL" && ![dict exists $tree [$net getName]]} {
+    set parent [tree_parent $net]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      if {[llength [$net getBTerms]] == 0} {
+        error "clock net [$net getName] has no driver"
+      }
+      set arrival 0.0
+    } else {
+      set arrival [clock_midpoint [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
     }
-  }
-  return $best
-}
-
-set leaf_group [dict create]
-dict for {parent members} $groups {
-  foreach leaf $members {
-    dict set leaf_group $leaf $parent
+    dict set tree [$net getName] [list [expr {$parent eq "NULL" ? "-" : [$parent getName]}] $arrival]
+    set net $parent
   }
 }
 
 # ORDER
-set sequence {}
-set here [list [tcl::mathfunc::min {*}[lmap middle [dict values $middles] {lindex $middle 0}]] 0]
-set last_arrival ""
-set changes 0
-set early_entries 0
-set open_leaves [dict keys $leaves]
-while {[llength $open_leaves] > 0} {
-  set parent [dict get $leaf_group [closest_leaf {*}$here $open_leaves]]
-  set members [dict get $groups $parent]
-  foreach leaf $members {
-    set open_leaves [lsearch -all -inline -not -exact $open_leaves $leaf]
-  }
-  set first ""
-  if {$last_arrival ne ""} {
-    incr changes
-    set early [lsearch -all -inline -not -exact [lmap leaf $members {
-      expr {[dict get $leaf_arrival $leaf] <= $last_arrival - $::env(SCAN_LEAD) ? $leaf : ""}
-    }] ""]
-    if {[llength $early] > 0} {
-      set first [closest_leaf {*}$here $early]
-      incr early_entries
-    }
-  }
-  while {[llength $members] > 0} {
-    set leaf [expr {$first ne "" ? $first : [closest_leaf {*}$here $members]}]
-    set first ""
-    set members [lsearch -all -inline -not -exact $members $leaf]
-    set flops [lmap inst [dict get $leaves $leaf] {list [centre $inst] $inst}]
-    while {[llength $flops] > 0} {
-      set pick [nearest {*}$here $flops]
-      set here [lindex $flops $pick 0]
-      lappend sequence [lindex $flops $pick 1]
-      set flops [lreplace $flops $pick $pick]
-    }
-    set last_arrival [dict get $leaf_arrival $leaf]
+set flop_table $::env(RESULTS_DIR)/scan_flops.tsv
+set tree_table $::env(RESULTS_DIR)/scan_tree.tsv
+set sequence_file $::env(RESULTS_DIR)/scan_sequence.txt
+set handle [open $flop_table w]
+puts $handle "flop\tleaf\tx\ty\tarrival_ps"
+dict for {leaf flops} $leaves {
+  foreach inst $flops {
+    lassign [centre $inst] x y
+    puts $handle [join [list [$inst getName] $leaf $x $y [dict get $leaf_arrival $leaf]] \t]
   }
 }
+close $handle
+set handle [open $tree_table w]
+puts $handle "net\tparent\tarrival_ps"
+dict for {net entry} $tree {
+  puts $handle [join [list $net {*}$entry] \t]
+}
+close $handle
+puts [exec python3 [file join [file dirname [info script]] .. scripts scan_order.py] \
+  --flops $flop_table --tree $tree_table --out $sequence_file \
+  --slack-um $::env(SCAN_SLACK_UM) --weight-um-per-ps $::env(SCAN_WEIGHT) \
+  --threshold-ps $::env(SCAN_NEED_PS) --derate $::env(SCAN_DERATE) \
+  --units [[$block getTech] getDbUnitsPerMicron]]
+set sequence {}
+set handle [open $sequence_file]
+foreach name [split [string trim [read $handle]] \n] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "scan order names $name, which is not in the design"
+  }
+  lappend sequence $inst
+}
+close $handle
 if {[llength $sequence] != $clk_count} {
   error "ordered [llength $sequence] of $clk_count clk flops"
 }
-puts "SCAN tree order: [dict size $groups] parents, $changes changes of parent, $early_entries entered at a leaf $::env(SCAN_LEAD) ps earlier"
 
 # STITCH
 set strips $::env(SCAN_CHAINS_CLK)
