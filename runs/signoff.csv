@@ -61,16 +61,16 @@ sablefish_g1100_eco2,timed_endpoints,68988
 sablefish_g1100_eco2,wire_length_um,519711
 sablefish_g1100_lp,bench_cycles,67261
 sablefish_g1100_lp,bench_cycles_per_token,33189
-sablefish_g1100_lp,cell_area_um2,11177.8
+sablefish_g1100_lp,cell_area_um2,11181.5
 sablefish_g1100_lp,core_area_um2,21577.5
 sablefish_g1100_lp,die_area_um2,33753.3
 sablefish_g1100_lp,excepted_endpoints,424
 sablefish_g1100_lp,exceptions,14
-sablefish_g1100_lp,hold_slack_ns,0.007366
+sablefish_g1100_lp,hold_slack_ns,0.006316
 sablefish_g1100_lp,max_delays_ns,0.909
 sablefish_g1100_lp,period_ns,0.909
-sablefish_g1100_lp,power_mw,54.8335
-sablefish_g1100_lp,setup_slack_ns,0.0358
+sablefish_g1100_lp,power_mw,54.8011
+sablefish_g1100_lp,setup_slack_ns,0.027397
 sablefish_g1100_lp,synth_cells,56294
 sablefish_g1100_lp,timed_endpoints,69206
-sablefish_g1100_lp,wire_length_um,580922
+sablefish_g1100_lp,wire_length_um,572495
