@@ -8,7 +8,7 @@ release 1.1 change request (ECO 1) added E1 to E5 and the rows after them, and t
 of the 1,100 MHz grade (release 2.0) added G1 to G5, with G6 and the rows after
 them from working its cases through the first layouts. The metal-only change
 request of release 2.1 (ECO 2) added T1 to T4, and the power recovery of
-release 2.2 added P1 to P3. Each row gives the failing case, its severity, what the
+release 2.2 added P1 to P4. Each row gives the failing case, its severity, what the
 specification now says, and the testbench run or flow run that covers it. The
 runs are the plusargs of the testbench (``+test=NAME``) and the records in
 ``runs/``.
@@ -507,6 +507,22 @@ runs are the plusargs of the testbench (``+test=NAME``) and the records in
        leaf clocked at least 7 ps earlier where one exists.
      - R22: scan-input hold cells 304 on 256 endpoints against 1,048 on 746
        in 2.1. The chain wire is 46,033 um, 29.4% over 2.1's 35,582 um
-       against a 10% bound (open, ``make chain-length``); the same placement
-       ordered by location alone gives 41,091 um with 511 scan endpoints
-       short of hold before repair (R21).
+       against a 10% bound; the same placement ordered by location alone
+       gives 41,091 um with 511 scan endpoints short of hold before repair
+       (R21). Superseded by P4.
+   * - P4
+     - The parent-group order of P3 puts 29.4% more wire on the chains than
+       2.1 (bound 10%). Within a leaf, the walk nearest first from the leaf's
+       middle leaves long returns, and the gate copies spread a leaf's flops
+       wider than in 2.1; between groups the order jumps to reach an early
+       leaf.
+     - medium
+     - The chains run leaf by leaf by location: each leaf is entered at its
+       nearest flop, its walk is shortened by 2-opt, and the next leaf is
+       chosen among the near ones by distance plus a price on the step's
+       estimated hold need at FF, from the leaves' arrivals and the derate on
+       the clock path that they do not share (``scripts/scan_order.py``).
+     - R24: chain wire 37,916 um, +6.6% (``make chain-length``); scan-input
+       hold cells 368 on 323 endpoints, all hold cells 3,718; before repair
+       on one tree, 178 scan endpoints and 605 ps of need against 166 and
+       961 ps with the P3 order (trial runs q1 and q0).

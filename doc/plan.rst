@@ -1246,10 +1246,18 @@ its own tree step, ``flow/lp_cts.tcl``:
   directly then hang under copies that stand side by side, and the clock path
   that the two registers do not share gets shorter. The copies have the same
   enable, test enable and clock as their gate.
-* The chains are restitched after the tree. The leaves under one parent
-  buffer are taken together, the groups nearest first from the west end, and
-  a chain enters a new group at a leaf clocked at least 7 ps earlier at FF
-  than the one it leaves, where one exists.
+* The chains are restitched after the tree, leaf by leaf, by location with
+  the hold of each step between leaves priced in (``scripts/scan_order.py``).
+  From the last flop taken, the candidates are the open leaves whose nearest
+  flop lies within 20 um of the nearest one, and the one taken has the least
+  distance plus 3 um for each ps by which the step would lack hold at FF
+  beyond 2 ps. That need is the capture leaf's arrival less the launch
+  leaf's, plus 5% (the SDC's derate) of the clock path that the two leaves do
+  not share below their lowest common tree net. A leaf's flops are taken
+  nearest first and that walk is shortened by 2-opt. The sequence is cut
+  into the 15 ``clk`` chains as before. The order that the plan first gave,
+  the leaves of one parent buffer together and a new group entered at a leaf
+  at least 7 ps earlier, gave 46,033 um of chain wire (R22); see below.
 * ``M2`` keeps 0.10 and ``M6`` all of its tracks at global route. With the
   copies' clock nets on M6, the grade's 0.15 and 0.05 left 10 gcells one or
   two tracks over capacity in the band's middle (run R21).
@@ -1259,7 +1267,8 @@ Hold cells by class
 
 The target is 4,500 hold cells, a quarter fewer than 2.1's 5,936, checked by
 ``make hold-cell-target``. Figures are from ``make hold-cells`` on the final
-layout (R19 for 2.1, R22 for 2.2).
+layout (R19 for 2.1, R24 for 2.2; R22's figures with the first chain order
+are in brackets).
 
 .. list-table::
    :header-rows: 1
@@ -1271,19 +1280,20 @@ layout (R19 for 2.1, R22 for 2.2).
      - Cause in 2.2
    * - Scan inputs
      - 1,048 (746)
-     - 304 (256)
-     - steps between leaf groups whose clock paths part above a gate
+     - 368 (323) [304 (256)]
+     - steps between leaves whose clock paths part above a gate, where the
+       priced order took the nearer leaf
    * - SRAM pins
      - 483 (464)
-     - 52 (52)
+     - 57 (57) [52 (52)]
      - the two extra macros lead by 13 and 22 ps, under the 45 ps aim
    * - Ports
      - 845 (414)
-     - 967 (424)
+     - 891 (428) [967 (424)]
      - the budgets' minimum delay of 0, unchanged
    * - Register to register
      - 3,560 (2,767)
-     - 2,623 (1,989)
+     - 2,401 (1,934) [2,623 (1,989)]
      - skew between gated and ungated branches, mostly capture later
    * - Reset synchronizer
      - 0
@@ -1291,7 +1301,7 @@ layout (R19 for 2.1, R22 for 2.2).
      - one status handshake stage
    * - Total
      - 5,936
-     - 3,947
+     - 3,718 [3,947]
      -
 
 Before hold repair, the tree step writes ``hold_need.txt`` and
@@ -1303,11 +1313,18 @@ of unshared clock. Those are the causes that the next change must take on:
 the branches of the copies are still built apart, and the gated and ungated
 branches are not yet built to one insertion delay.
 
-The chain wire is 46,033 um against 35,582 um in 2.1, 29.4% more, over the
-10% bound. The copies spread the gated leaves across the band, so an order by
-location alone on the same placement already gives 41,091 um (+15.5%), and
-then leaves 511 scan endpoints short of hold before repair instead of 164.
-The bound stays open.
+The chain wire is 37,916 um against 35,582 um in 2.1, 6.6% more, within the
+10% bound (``make chain-length``, R24). The first order, by parent groups,
+gave 46,033 um (+29.4%), and two others tried with it, depth first through
+the whole tree and location alone with nearest-middle entry, gave 47,565 and
+41,091 um (R21). Most of the wire lies within leaves (36,113 um of the
+46,033), whose flops the gate copies spread wider than in 2.1 (mean bounding
+box half perimeter 18.8 um against 15.5 um), and the walk nearest first from
+the leaf's middle left long returns. Entering each leaf at its nearest flop
+and shortening the walk by 2-opt recovers most of it, and pricing each step
+between leaves by its estimated hold need keeps the scan endpoints short of
+hold before repair near the parent-group order's: 178 endpoints and 605 ps
+of need against 166 and 961 ps on the same tree (R24, trial runs q1 and q0).
 
 Power
 ~~~~~
