@@ -469,4 +469,23 @@ the diagnosis and what followed.
      - 0
      - 65,226
      - R23
+   * - q0, q1 lp chains
+     - tree step cut after the restitch: parent-group order (q0) and priced
+       order (q1), hold need before repair
+     - \-
+     - \-
+     - 166 / 178 scan endpoints short
+     - \-
+     - \-
+     - \-
+     - R24
+   * - R24 lp
+     - GDS with the priced chain order; sign-off, PASS, recorded
+     - +27.4 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - 0
+     - 0
+     - 65,469
+     - R24
 
