@@ -28,8 +28,9 @@ Release 2.2
 
 Release 2.2 (``sablefish_g1100_lp``) has the function of release 2.1 and is
 laid out anew in the same slot, with a clock gate in front of each macro and
-fewer hold cells (plan, Power recovery). It is not released yet. Its figures
-come from the whole sign-off R23 of its layout.
+fewer hold cells (plan, Power recovery). Its figures come from the whole
+sign-off R24 of its layout (commit 514d8bd) and from the hand-off views that
+``make handoff`` built from it.
 
 For software nothing changes: ports, registers, ``ID`` (0x5346_0360), timing
 budgets and behaviour are those of 2.1.
@@ -37,29 +38,43 @@ budgets and behaviour are those of 2.1.
 For the chip:
 
 * Outline, ports, pins and pin order are those of release 1.0, as in 2.0 and
-  2.1 (frozen check of R23). Everything inside the core is new, so the 2.2
+  2.1 (frozen check of R24). Everything inside the core is new, so the 2.2
   views replace the 2.1 ones as a whole, and a metal-only change of 2.1 does
   not apply to 2.2.
-* Power on the workload is 54.83 mW a block against 59.9 mW in 2.1, so the
-  eight instances draw about 438.7 mW against 479.6 mW. Per block, the two
+* Power on the workload is 54.80 mW a block against 59.95 mW in 2.1, so the
+  eight instances draw about 438.4 mW against 479.6 mW. Per block, the two
   extra-row macros fall to 0.16 mW each by their Liberty (plus the 3.3 mW
   access allowance of the limits, which the sign-off adds to every macro),
   and the four factor macros stay at 3.06 to 3.12 mW. All macro figures are
   estimates on a typical-only view.
-* IR drop reads 2.21% on the worst rail, against the 3% shared with the
+* Timing inside the block: +27.4 ps setup at SS, +6.3 ps hold at FF, so the
+  block keeps the 6 ps for flat timing, with 0.3 ps to spare on its worst
+  path, a shift step between two neighbours on a chain.
+* IR drop reads 2.22% on the worst rail, against the 3% shared with the
   chip's grid, and the block's supply pins are those of 2.1.
 * The 48 spare groups of the grade are placed again with the same contents
   and rules, so 2.2 can take metal-only changes too, but at new places: a
   change must take the groups from the 2.2 DEF.
-* The hand-off views of 2.2 have not been built and read into a top session
-  yet (``make handoff`` now builds 2.2 by default; ``HANDOFF_RUN=g1100_eco2``
-  gives 2.1). On the 2.1 views the top session found two faults of the
-  timing models, which apply to 2.2 until they are mended: the
-  clock-to-output arcs carry no derate, so outputs read 22 to 31 ps early at
-  SS on ``clk``, and the reset inputs' setup arc includes the clock latency
-  to the first synchronizer stage, so the top reads it 105 to 307 ps better
-  than the block. A top must time ``rst_n`` and ``presetn`` against the
-  block's own bound of one ``clk`` period.
+* Scan: the same 16 chains and lengths (1,098 or 1,099 on ``clk``, 225 on
+  ``pclk``), but the order of the flops within the ``clk`` chains is new; the
+  chain list of the 2.2 build (``build/flow/g1100_lp/cts/scan_chains.tsv`` and
+  ``scan_order.txt``) is the one that patterns must use.
+* ``make handoff`` builds the 2.2 views by default (``HANDOFF_RUN=g1100_eco2``
+  gives 2.1). They were read into a top session that instantiates the block
+  from its LEF and Liberty (``make handoff-top``), and every port check
+  there was compared with the block's own. Inputs agree within 3.3 ps at SS
+  and 2.4 ps at FF, except two faults of the timing models, which are listed
+  with their causes (``tests/handoff/allowed_g1100_lp.tsv``) and not mended:
+  the clock-to-output arcs carry no derate, so output arrivals read 28 to
+  30 ps early at SS on ``clk`` (partly offset by the block's CRPR credit of
+  12 to 40 ps, which the top lacks; the net differences are -12.0 to
+  +10.2 ps), and the reset inputs' setup arc includes the clock latency to the
+  first synchronizer stage, so the top reads ``rst_n`` 303 ps and
+  ``presetn`` 103 ps better than the block at SS. A top must add the 5%
+  derate to the block's clock-to-output arcs (the note under Hand-off views
+  that the models carry the SDC's derates holds for the input checks, not for
+  these arcs), and time ``rst_n`` and ``presetn`` against the block's own
+  bound of one ``clk`` period.
 
 Release 2.1
 -----------
