@@ -86,7 +86,7 @@ hold-cell-target: hold-cells
 
 ifneq ($(filter $(LP_RUN)%,$(RUN)),)
 PROJECT_CHECKS := scan-shift vt-util clock-report stall-broadcast hold-cell-target check-spares test-check-spares \
-  chain-length
+  chain-length macro-clocks test-macro-clocks
 endif
 
 # BUILD AND SIGN-OFF
@@ -108,3 +108,30 @@ signoff-lp: lp
 	signoff run signoff/sablefish_g1100_lp.toml $(SIGNOFF_FLAGS) || echo "sign-off, exit $$?" >> $(LP_STATUS)
 	$(MAKE) --no-print-directory own-checks-lp || echo own >> $(LP_STATUS)
 	@if [ -e $(LP_STATUS) ]; then echo "release 2.2 sign-off failed: $$(cat $(LP_STATUS))" >&2; exit 1; fi
+
+# MACRO CLOCK REPORT
+# For each macro: clock slew at its clock pin at TT and SS, its lead at FF over the registers that
+# launch into it, the setup and hold slack at its gate's enable, and the slack at its input pins
+# (scripts/macro_clock_report.tcl). test-macro-clocks shows it failing on a slew limit of 20 ps and
+# on a lead limit of 100 ps, each of which the release's layout misses.
+MACRO_SLEW_LIMIT_PS ?= 60
+MACRO_LEAD_LIMIT_PS ?= 10
+MACRO_CLOCK_OUT ?= $(OWN_REPORTS)/macro_clocks
+.PHONY: macro-clocks test-macro-clocks
+macro-clocks:
+	@mkdir -p $(OWN_REPORTS) && rm -f $(MACRO_CLOCK_OUT).txt
+	$(TIMING_ENV) TYP_LIB_FILES='$(subst _SS_,_TT_,$(LIB_FILES))' MACRO_CLOCK_REPORT=$(MACRO_CLOCK_OUT).txt \
+	  MACRO_SLEW_LIMIT_PS=$(MACRO_SLEW_LIMIT_PS) MACRO_LEAD_LIMIT_PS=$(MACRO_LEAD_LIMIT_PS) \
+	  $(PNR_COMMAND) scripts/macro_clock_report.tcl > $(MACRO_CLOCK_OUT).log 2>&1; status=$$?; \
+	if [ -e $(MACRO_CLOCK_OUT).txt ]; then cat $(MACRO_CLOCK_OUT).txt; fi; \
+	if [ $$status -ne 0 ]; then tail -3 $(MACRO_CLOCK_OUT).log; fi; exit $$status
+
+test-macro-clocks:
+	@for case in "MACRO_SLEW_LIMIT_PS=20:clock slew .* at TT over 20 ps" "MACRO_LEAD_LIMIT_PS=100:lead .* at FF under 100 ps"; do \
+	  setting=$${case%%:*}; finding=$${case#*:}; \
+	  if $(MAKE) --no-print-directory macro-clocks $$setting MACRO_CLOCK_OUT=$(OWN_REPORTS)/macro_clocks_test > /dev/null 2>&1; then \
+	    echo "test-macro-clocks: $$setting passed, but must fail" >&2; exit 1; fi; \
+	  grep -q "^FAIL .*$$finding" $(OWN_REPORTS)/macro_clocks_test.txt || \
+	    { echo "test-macro-clocks: $$setting failed without the finding '$$finding'" >&2; exit 1; }; \
+	  echo "test-macro-clocks: $$setting fails as it must ($$(grep -c '^FAIL' $(OWN_REPORTS)/macro_clocks_test.txt) findings)"; \
+	done
