@@ -1239,7 +1239,12 @@ its own tree step, ``flow/lp_cts.tcl``:
   one level up, but never onto the trunk, whose nets cross the sampler's
   crowded middle (an earlier trial that took the trunk overflowed there). The
   stage fails if any lead is under 10 ps at FF after repair and legalization,
-  the last moves of the stage.
+  the last moves of the stage. On the final layout ``make macro-clocks``
+  reports for each macro the clock slew at TT, SS and FF, the lead at FF on
+  the routed parasitics, the setup and hold slack of the gate's enable and
+  the slack at the macro's input pins, and fails on a slew over 60 ps at TT,
+  a lead under 10 ps or a negative slack (R24: slew 30.1 to 52.1 ps at TT,
+  leads 30.6 to 40.5 ps).
 * Register gates are placed at the middle of their sinks before the tree. A
   gate whose registers span more than 60 um in x is copied, one copy for each
   column of sinks of equal count (at least 16 sinks a copy). Banks that talk

@@ -225,6 +225,94 @@ Macro power by instance (mW, Liberty part only, per-instance report):
      - 3.086
      - 0.164
 
+Macro clocks
+------------
+
+``make macro-clocks RUN=g1100_lp`` (``scripts/macro_clock_report.tcl``, added
+after the sign-off and part of the 2.2 own checks from commit 111522d) on the
+R24 layout, with the routed parasitics: rising slew at each macro clock pin
+at TT, SS and FF, the macro's lead at FF over the registers that launch into
+it, the setup (SS) and hold (FF) slack of its gate's enable, and the worst
+setup (SS) and hold (FF) slack at its input pins, in ps. TT reads the SS
+parasitics (one set of extraction rules). The report fails on a slew over
+60 ps at TT, the corner at which the sign-off judges clock-pin slew, a lead
+under 10 ps or a negative slack; ``make test-macro-clocks`` shows it failing
+with a 20 ps slew limit and a 100 ps lead limit (6 findings each).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 9 9 9 9 10 10 11 11
+
+   * - Macro
+     - Slew TT
+     - Slew SS
+     - Slew FF
+     - Lead FF
+     - Enable setup
+     - Enable hold
+     - Input setup
+     - Input hold
+   * - ``u_extra_sram0``
+     - 52.1
+     - 66.7
+     - 45.1
+     - 37.8
+     - +575.6
+     - +118.2
+     - +503.1
+     - +21.9
+   * - ``u_extra_sram1``
+     - 51.1
+     - 65.7
+     - 44.1
+     - 32.3
+     - +579.1
+     - +113.4
+     - +473.8
+     - +23.2
+   * - ``u_factor_sram0``
+     - 30.8
+     - 45.1
+     - 23.3
+     - 40.5
+     - +528.8
+     - +139.9
+     - +578.0
+     - +13.1
+   * - ``u_factor_sram1``
+     - 30.1
+     - 44.4
+     - 22.6
+     - 40.3
+     - +502.1
+     - +147.6
+     - +485.1
+     - +15.1
+   * - ``u_factor_sram2``
+     - 41.7
+     - 57.2
+     - 34.0
+     - 30.6
+     - +534.5
+     - +137.0
+     - +554.4
+     - +13.8
+   * - ``u_factor_sram3``
+     - 40.7
+     - 55.5
+     - 33.2
+     - 31.8
+     - +550.6
+     - +125.4
+     - +524.7
+     - +16.8
+
+The two extra macros' clocks are the slowest: their ``BUFx6f`` drives about
+31 fF of pin and wire, 52.1 ps at TT against the 60 ps limit and 66.7 ps at
+SS, where no limit applies. The leads on the routed parasitics (30.6 to
+40.5 ps) are larger than the tree step's own figures on placement estimates
+(13.1 to 39.9 ps), which the stage checks against 10 ps.
+
 Hand-off views and the top-level check
 --------------------------------------
 
