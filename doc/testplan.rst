@@ -1278,6 +1278,12 @@ check-lp-sources``), so the sign-off's bench, coverage and mutants run the
        clock mismatches, 66,492 lane mismatches).
    * - Sign-off bench, coverage and mutants on ``sablefish_g1100_lp``
      - The 12 runs of the 2.1 bench on the 2.2 RTL.
+   * - ``make macro-clocks RUN=g1100_lp``
+     - On the final layout, each macro's clock pin is driven through its own
+       gate, with at most 60 ps of slew at TT, a lead of at least 10 ps at FF
+       over its launching registers, and no negative slack at the gate's
+       enable or the macro's input pins. ``make test-macro-clocks`` must see
+       it fail at a 20 ps slew limit and at a 100 ps lead limit.
 
 Known gaps
 ~~~~~~~~~~
