@@ -334,3 +334,32 @@ within 3.3 ps at SS and 2.4 ps at FF. Differences over
 
 These are the two view faults found on the 2.1 views; they are listed, not
 mended.
+
+DRC draws
+---------
+
+The drc check alone ran three times on the R24 layout, each with its own
+``--seed`` and ``--out`` (``signoff run signoff/sablefish_g1100_lp.toml
+--only drc --seed N --out build/signoff/lp_drc_seedN``,
+``runs/excerpts/r24_drc_seeds_lp.txt``). Each drew 76 of the die's 380
+windows and read PASS with 0 judged markers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Seed
+     - Judged markers
+     - Stock-rule markers, not judged
+   * - 1
+     - 0
+     - 35,891 in 13 rules
+   * - 2
+     - 0
+     - 38,152 in 12 rules
+   * - 3
+     - 0
+     - 36,669 in 12 rules
+
+Overlaps between the draws were not counted, and the windows that no draw
+took were not checked.
