@@ -252,14 +252,14 @@ SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)
 # signed off with its own configuration (flow/eco1.mk), then the 1,100 MHz grade (flow/g1100.mk),
 # then the metal-only ECO of release 2.1 on the grade's database (flow/eco2.mk), then the power
 # recovery of release 2.2 (flow/lp.mk); all five must pass, and the 1.0, 1.1, 2.0 and 2.1 final DEFs
-# must be those of their releases.
+# must be those of their releases. runs/release_defs.sha256 lists all four, so they are compared
+# once, after the 2.1 DEF is built.
 signoff: gds
 	@rm -f $(SIGNOFF_STATUS)
 	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS) || echo "release 1.0 sign-off, exit $$?" >> $(SIGNOFF_STATUS)
 	$(if $(strip $(OWN_CHECKS)),$(MAKE) --no-print-directory $(OWN_CHECKS) || echo "release 1.0 own checks" >> $(SIGNOFF_STATUS))
 	$(MAKE) --no-print-directory signoff-eco1 || echo "release 1.1 (ECO 1)" >> $(SIGNOFF_STATUS)
 	$(MAKE) --no-print-directory signoff-g1100 || echo "grade 1,100 MHz (release 2.0)" >> $(SIGNOFF_STATUS)
-	$(MAKE) --no-print-directory check-release-defs || echo "release 1.0, 1.1 and 2.0 final DEFs" >> $(SIGNOFF_STATUS)
 	$(MAKE) --no-print-directory signoff-eco2 || echo "release 2.1 (ECO 2)" >> $(SIGNOFF_STATUS)
 	$(MAKE) --no-print-directory check-release-defs || echo "release 1.0, 1.1, 2.0 and 2.1 final DEFs" >> $(SIGNOFF_STATUS)
 	$(MAKE) --no-print-directory signoff-lp || echo "release 2.2 (power recovery)" >> $(SIGNOFF_STATUS)
