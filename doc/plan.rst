@@ -1336,6 +1336,8 @@ Power
 
 The budget is 55.0 mW on the workload. 59.9 mW in 2.1 less about 5.8 mW for
 the idle extra-row clocks gives 54.1 mW, and the factor macros, busy about 97%
-of the workload, give about 0.3 mW more. Figures by group and by macro are in
-run record R22, and the macro figures are estimates, because the macro's
-Liberty is typical only.
+of the workload, give about 0.3 mW more. The sign-off read 54.80 mW on the
+final layout (R24; 54.83 mW on the R23 layout), with the extra macros at
+0.16 mW and the factor macros at 3.06 to 3.12 mW each by their Liberty.
+Figures by group and by macro are in run records R23 and R24, and the macro
+figures are estimates, because the macro's Liberty is typical only.
