@@ -488,4 +488,24 @@ the diagnosis and what followed.
      - 0
      - 65,469
      - R24
+   * - release 2.2 attempts 1, 2
+     - stopped by hand to add the macro clock report (e1ce2e2); 1.0, 1.1, 2.0
+       PASS, then the DEF comparison after 2.0 failed on the 2.1 DEF not yet
+       built (111522d)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - R25
+   * - R25 release 2.2
+     - sign-off of 1.0, ECO 1, the grade, ECO 2 and 2.2, release, PASS
+     - as R09, R12, R17, R19, R24 (record checks)
+     - 0
+     - as R09, R12, R17, R19, R24
+     - 0
+     - 0
+     - 65,154 / 65,252 / 66,974 / 66,974 / 65,469
+     - R25
 
