@@ -28,9 +28,10 @@ Release 2.2
 
 Release 2.2 (``sablefish_g1100_lp``) has the function of release 2.1 and is
 laid out anew in the same slot, with a clock gate in front of each macro and
-fewer hold cells (plan, Power recovery). Its figures come from the whole
-sign-off R24 of its layout (commit 514d8bd) and from the hand-off views that
-``make handoff`` built from it.
+fewer hold cells (plan, Power recovery). Release 2.2 is commit c7b58ae,
+whose release run R25 rebuilt the same layout. Its figures come from the
+whole sign-off R24 of that layout (commit 514d8bd) and from the hand-off
+views that ``make handoff`` built from it.
 
 For software nothing changes: ports, registers, ``ID`` (0x5346_0360), timing
 budgets and behaviour are those of 2.1.
