@@ -7,6 +7,9 @@ HANDOFF_CORNERS := slow fast
 # The models of the other modes are written only to be compared with this one.
 HANDOFF_MODEL_MODE := func
 HANDOFF_SDC_TOLERANCE := 0.5
+# Guard in ps on the model's checks and early clock-to-output arcs against the top's port drivers, which
+# left the 2.2 model up to 1.4 ps optimistic without it (flow/handoff_liberty.tcl).
+HANDOFF_MODEL_GUARD := 2
 HANDOFF_OBSTRUCTION_LAYERS := M1 M2 M3 M4 M5 M6 M7
 HANDOFF_SUPPLY_LAYERS := M8 M9
 HANDOFF_FINAL := $(FINAL_DB) $(FINAL_DEF) $(FINAL_DIR)/$(DESIGN_NAME).v $(FINAL_GDS) \
@@ -83,11 +86,13 @@ handoff-liberty:
 	  if [ $$mode = $(HANDOFF_MODEL_MODE) ]; then folder=$(HANDOFF_DIR)/lib; else folder=$(HANDOFF_WORK); fi; \
 	  $(STAGE) --name handoff-liberty-$$mode-$$corner --stamp $(HANDOFF_WORK)/.stamp-liberty-$$mode-$$corner \
 	    --log $(HANDOFF_WORK)/liberty_$${mode}_$$corner.log \
-	    --inputs $(FINAL_DB) $(HANDOFF_WORK)/sdc_$${mode}_$${corner}_model.sdc flow/handoff_liberty.tcl flow/handoff_corner.tcl \
-	    --outputs $$folder/$(DESIGN_NAME)_$${mode}_$$corner.lib \
+	    --inputs $(FINAL_DB) $(HANDOFF_WORK)/sdc_$${mode}_$${corner}_model.sdc $(HANDOFF_WORK)/sdc_check_ports_$${mode}_$$corner.tsv \
+	      flow/handoff_liberty.tcl flow/handoff_corner.tcl \
+	    --outputs $$folder/$(DESIGN_NAME)_$${mode}_$$corner.lib $(HANDOFF_WORK)/$(DESIGN_NAME)_$${mode}_$${corner}_corrections.tsv \
 	    $(HANDOFF_FAIL_ON) \
 	    -- $(HANDOFF_ENV) CORNER=$$corner CORNER_LIB_FILES="$(HANDOFF_CORNER_LIBS)" \
 	      MODEL_SDC=$(HANDOFF_WORK)/sdc_$${mode}_$${corner}_model.sdc LIBERTY_FILE=$$folder/$(DESIGN_NAME)_$${mode}_$$corner.lib \
+	      HANDOFF_CREDIT_TABLE=$(HANDOFF_WORK)/sdc_check_ports_$${mode}_$$corner.tsv HANDOFF_MODEL_GUARD=$(HANDOFF_MODEL_GUARD) \
 	      $(PNR_COMMAND) flow/handoff_liberty.tcl || exit 1; \
 	done; done
 
@@ -122,10 +127,12 @@ handoff-views:
 # TOP-LEVEL CHECK OF THE HAND-OFF
 # The views are read into a top session that instantiates the block from its LEF and Liberty, and each
 # port's slack there is compared with the block's own at the same corner. A difference over the tolerance
-# must be listed with its cause.
+# must be listed with its cause, and more slack in the top than in the block by over HANDOFF_TOP_OPTIMISM
+# fails whatever the list says.
 HANDOFF_TOP_VIEWS ?= $(HANDOFF_DIR)
 HANDOFF_TOP_DIR := $(CURDIR)/build/handoff_top
 HANDOFF_TOP_TOLERANCE := 5
+HANDOFF_TOP_OPTIMISM := 1
 HANDOFF_TOP_ALLOWED ?= $(CURDIR)/tests/handoff/allowed_$(HANDOFF_RUN).tsv
 HANDOFF_TOP_MODULE := $(DESIGN_NAME)_top_check
 HANDOFF_TOP_NETLIST := $(HANDOFF_TOP_DIR)/$(HANDOFF_TOP_MODULE).v
@@ -163,7 +170,7 @@ handoff-top:
 	  done; \
 	  python3 scripts/handoff_top_compare.py --layout $(HANDOFF_TOP_DIR)/$$corner/layout_ports.tsv \
 	    --model $(HANDOFF_TOP_DIR)/$$corner/model_ports.tsv --allowed $(HANDOFF_TOP_ALLOWED) --corner $$corner --run $(RUN) \
-	    --tolerance $(HANDOFF_TOP_TOLERANCE) --table $(HANDOFF_TOP_DIR)/$$corner/comparison.tsv \
+	    --tolerance $(HANDOFF_TOP_TOLERANCE) --optimism $(HANDOFF_TOP_OPTIMISM) --table $(HANDOFF_TOP_DIR)/$$corner/comparison.tsv \
 	    --report $(HANDOFF_TOP_DIR)/$$corner/comparison.txt --draft $(HANDOFF_TOP_DIR)/$$corner/unlisted.tsv \
 	    || failed="$$failed $$corner"; \
 	done; \
@@ -173,6 +180,13 @@ handoff-top:
 	$(MAKE) --no-print-directory handoff-top RUN=$(HANDOFF_RUN)
 endif
 
+# The run's own libraries and SDC are those of RUN, so the cases run under RUN=$(HANDOFF_RUN) as the check does.
+ifeq ($(RUN),$(HANDOFF_RUN))
 test-handoff-top:
 	env PNR_COMMAND='$(PNR_COMMAND)' HANDOFF_RUN=$(HANDOFF_RUN) HANDOFF_TOP_VIEWS=$(HANDOFF_TOP_VIEWS) \
-	  HANDOFF_TOP_ALLOWED=$(HANDOFF_TOP_ALLOWED) NUM_CORES=$(NUM_CORES) tests/handoff/test_handoff_top.sh
+	  HANDOFF_TOP_ALLOWED=$(HANDOFF_TOP_ALLOWED) NUM_CORES=$(NUM_CORES) \
+	  MODE_SDC=$(CURDIR)/constraints/$(HANDOFF_SDC_PREFIX)$(HANDOFF_MODEL_MODE).sdc tests/handoff/test_handoff_top.sh
+else
+test-handoff-top:
+	$(MAKE) --no-print-directory test-handoff-top RUN=$(HANDOFF_RUN)
+endif

@@ -46,7 +46,7 @@ def read_view(path):
 
 # An entry names a difference that is known and explained. Its ports are names, where '*' stands for
 # any text and brackets are literal.
-def read_allowed(path, corner):
+def read_allowed(path, corner, optimism, failures):
     if not Path(path).is_file():
         sys.exit(f"handoff_top_compare: {path} is missing")
     entries = []
@@ -63,6 +63,9 @@ def read_allowed(path, corner):
             sys.exit(f"handoff_top_compare: {path}:{line}: no cause is given")
         if entry["difference_ps"] != "untimed":
             entry["difference"] = number(entry["difference_ps"], f"{path}:{line}")
+            if entry["difference"] > optimism:
+                failures.add(f"line {line} of {Path(path).name} lists {entry['ports']} {entry['check']} as "
+                             f"optimistic by {entry['difference']:+.1f} ps, which no cause allows")
         entry["patterns"] = [re.compile(re.escape(name).replace(r"\*", ".*") + "$") for name in entry["ports"].split()]
         if not entry["patterns"]:
             sys.exit(f"handoff_top_compare: {path}:{line}: no port is named")
@@ -91,6 +94,8 @@ def main():
     parser.add_argument("--corner", required=True)
     parser.add_argument("--run", required=True)
     parser.add_argument("--tolerance", type=float, required=True, help="ps")
+    parser.add_argument("--optimism", type=float, required=True,
+                        help="ps of more slack in the top than in the block at which a check fails, listed or not")
     parser.add_argument("--table", required=True, help="TSV of every port and check")
     parser.add_argument("--report", required=True)
     parser.add_argument("--draft", help="writes the unlisted differences in the form of the allowed list, without causes")
@@ -98,8 +103,8 @@ def main():
 
     layout = read_view(args.layout)
     model = read_view(args.model)
-    entries = read_allowed(args.allowed, args.corner)
     failures = Failures()
+    entries = read_allowed(args.allowed, args.corner, args.optimism, failures)
 
     for key in sorted(set(layout) ^ set(model)):
         side = "model" if key in model else "layout"
@@ -140,6 +145,13 @@ def main():
                 arrival_difference = number(top["arrival_ps"], args.model) - number(block["arrival_ps"], args.layout)
             if entry and "difference" in entry:
                 listed, cause = f"{entry['difference']:+.1f}", entry["cause"]
+            if difference > args.optimism:
+                verdict = "OPTIMISTIC"
+                if entry:
+                    entry["used"] += 1
+                failures.add(f"{port} {check} is optimistic by {difference:+.3f} ps, over the {args.optimism:g} ps "
+                             f"that no listed cause can excuse")
+            elif entry and "difference" in entry:
                 if abs(difference - entry["difference"]) <= args.tolerance:
                     verdict = "listed"
                     entry["used"] += 1
@@ -191,20 +203,24 @@ def main():
         worst = max(members, key=lambda row: abs(row["value"]))
         summary.append([direction, check, clock, len(members), f"{min(row['value'] for row in members):+.3f}",
                         f"{max(row['value'] for row in members):+.3f}", worst["port"],
-                        sum(abs(row["value"]) > args.tolerance for row in members)])
+                        sum(abs(row["value"]) > args.tolerance for row in members),
+                        sum(row["value"] > args.optimism for row in members)])
     data_ports = {row["port"] for row in rows if row["direction"] != "clock"}
     untimed = [row for row in rows if row["untimed"]]
-    over = [row for row in rows if row["value"] is not None and abs(row["value"]) > args.tolerance]
+    over = [row for row in rows if row["value"] is not None and (abs(row["value"]) > args.tolerance
+                                                                  or row["value"] > args.optimism)]
     text = [f"Run {args.run}, corner {args.corner}: {len(data_ports)} data ports, "
             f"{sum(row['value'] is not None for row in rows if row['direction'] != 'clock')} checks with a figure in both "
-            f"views, {len(untimed)} checks without a path in either, tolerance {args.tolerance:g} ps.",
-            "Differences are the top's slack less the block's own (ps). Each check also gives the block's CRPR credit,"
+            f"views, {len(untimed)} checks without a path in either, tolerance {args.tolerance:g} ps, "
+            f"optimism at most {args.optimism:g} ps.",
+            "Differences are the top's slack less the block's own (ps), so a positive one is optimistic. Each check"
+            " also gives the block's CRPR credit,"
             " the top's arrival at the port less the block's, and the model's own arc: the setup or hold check of an"
             " input, the clock-to-output delay of an output.", "",
-            table(["direction", "check", "clock", "checks", "lowest", "highest", "largest at", f"over {args.tolerance:g}"],
-                  summary), ""]
+            table(["direction", "check", "clock", "checks", "lowest", "highest", "largest at", f"over {args.tolerance:g}",
+                   f"over +{args.optimism:g}"], summary), ""]
     if over:
-        text += [f"Checks that differ by more than {args.tolerance:g} ps:", "",
+        text += [f"Checks that differ by more than {args.tolerance:g} ps or are optimistic by more than {args.optimism:g} ps:", "",
                  table(["port", "check", "block", "top", "difference", "block CRPR", "arrival", "model arc", "listed",
                         "verdict", "cause"],
                        [[row["port"], row["check"], row["block_ps"], row["top_ps"], row["difference_ps"],

@@ -335,6 +335,20 @@ def main():
             if findings.require(other.is_file() and other.stat().st_size > 0, f"{other.name}, the model for the comparison, was not written"):
                 model_difference[(mode, corner)] = compare_models(path, other, args.tolerance, findings)
 
+    # MODEL CORRECTIONS
+    corrections = {}
+    for corner, model in libraries.items():
+        path = work / f"{design}_{args.model_mode}_{corner}_corrections.tsv"
+        if not findings.require(path.is_file(), f"{path.name}, the record of the model's corrections, was not written"):
+            continue
+        rows = read_tsv(path)
+        corrections[corner] = rows
+        corrected = {(row["port"], row["check"]) for row in rows}
+        for name, arcs in model["pins"].items():
+            if "rising_edge" in arcs or "falling_edge" in arcs:
+                missing = [check for check in ("max", "min") if (name, check) not in corrected]
+                findings.require(not missing, f"{path.name}: clock-to-output arcs of {name} not corrected for {missing}")
+
     # NETLISTS
     netlists = {}
     for name, kind, supplies in ((f"{design}.v", "Verilog netlist", False), (f"{design}_pg.v", "Verilog netlist with supply pins", True)):
@@ -423,6 +437,19 @@ def main():
                         row["difference_ps"], row["verdict"]) for row in comparison]
     model_rows = [(mode, corner, "-" if worst is None else f"{worst:.3f}") for (mode, corner), worst in model_difference.items()]
     unarced = sorted(name for name, arcs in (libraries.get(args.corners[0]) or {"pins": {}})["pins"].items() if not arcs)
+    correction_rows = []
+    for corner, rows in corrections.items():
+        spans = {}
+        for check in ("max", "min"):
+            ratios = [float(row["derate_ratio"]) for row in rows if row["check"] == check]
+            spans[check] = f"{min(ratios):.4f} to {max(ratios):.4f}" if ratios else "-"
+        credits = [float(row["credit_ps"]) for row in rows if row["check"] in ("max", "min")]
+        latency = [f"{row['port']} {float(row['ignored_latency_ps']):.1f}" for row in rows
+                   if float(row["ignored_latency_ps"]) > 0]
+        guards = sorted({row["guard_ps"] for row in rows if row["check"] != "max"})
+        correction_rows.append((corner, sum(row["check"] == "max" for row in rows), spans["max"], spans["min"],
+                                f"{min(credits):.1f} to {max(credits):.1f}" if credits else "-",
+                                ", ".join(latency) or "-", ", ".join(guards) or "-"))
 
     macros = layout["macros"].get(args.macro, 0)
     supply = " and ".join(args.supply_layers)
@@ -450,6 +477,18 @@ def main():
              f"ports. The models carry the SDC's derates, so the top should not derate the block's arcs again. "
              f"These ports have no arc: {', '.join(unarced) if unarced else 'none'}. scan_en is held by case "
              f"analysis in both modes, paddr[1:0] is not read and the upper tok_data bits are constant."),
+        fill("The model writer leaves the derates out of the clock-to-output arcs, and it subtracts the capture "
+             "latency from every setup check, also where the SDC's bound ignores that latency. "
+             "flow/handoff_liberty.tcl therefore corrects each model after writing it. "
+             "Each clock-to-output table is scaled by the ratio of its path's derated arrival to the plain one. "
+             "The late tables then lose, and the early tables gain, the block's reconvergence credit of its own "
+             "clock path, which the hand-off SDC's plain output delays lack. The setup checks of inputs bounded by "
+             "set_max_delay -ignore_clock_latency (the reset pins) have that latency added back, so they are timed "
+             "as in the block. Every check and early table carries a guard against the top's port drivers, which see "
+             "the model's pin capacitance where the block's drivers see the extracted nets. Each correction is "
+             "listed in work/*_corrections.tsv."),
+        table(("Corner", "Outputs", "Late ratio", "Early ratio", "Credit (ps)", "Latency added (ps)", "Guard (ps)"),
+              correction_rows),
         fill("The SPEF files are the final stage's extraction, from which the sign-off figures were read. The "
              "kit has one set of extraction rules, so both corners have the same wires."),
         "Port budgets\n------------",
