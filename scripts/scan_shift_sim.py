@@ -63,6 +63,8 @@ def main():
     parser.add_argument("--simulator", required=True, help="simulator command line, given a file list and plusargs")
     parser.add_argument("--models", type=Path,
                         default=Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell")
+    parser.add_argument("--macro-models", nargs="+", type=Path, metavar="FILE",
+                        help="macro models for the netlist, in place of tests/scan/fakeram_256x128.sv")
     args = parser.parse_args()
 
     if not args.netlist.is_file():
@@ -76,8 +78,15 @@ def main():
         for chain, clock, length, polarity in chains:
             out.write(f"{chain} {int(clock == 'pclk')} {length} {int(polarity == 'inverting')}\n")
 
+    macro_models = [ROOT / "tests/scan/fakeram_256x128.sv"]
+    if args.macro_models:
+        for path in args.macro_models:
+            if not path.is_file():
+                fail(f"missing macro model {path}")
+        macro_models = [path.resolve() for path in args.macro_models]
+
     sources = write_cell_models(args.models, args.work)
-    sources += [ROOT / "tests/scan/fakeram_256x128.sv", args.netlist.resolve(), ROOT / "tests/scan/scan_shift_tb.sv"]
+    sources += macro_models + [args.netlist.resolve(), ROOT / "tests/scan/scan_shift_tb.sv"]
     file_list = args.work / "files.f"
     file_list.write_text("".join(f"{path}\n" for path in sources))
 

@@ -1,0 +1,34 @@
+# RELEASE 3.0 TESTS
+# The wide macro models, the 3.0 copy's testbench, model and cases, and its macro gates, each held to
+# release 2.2 (build/lp/src). Simulation runs through tools/wide.mk.
+include tools/wide.mk
+
+WIDE_SRC ?= build/wide/src
+WIDE_ADDED := tb/fakeram7_256x256.sv tests/scan/fakeram7_256x256.sv
+WIDE_VERIFY_DIR := build/wide_verify
+
+.PHONY: test-wide-models check-wide-sources test-check-wide-sources test-wide-macro-gates wide-verify
+
+# MODEL CHECK
+# Each wide model against a pair of 256 x 128 models of its kind, and a copy with a wrong read bit.
+test-wide-models: wide-src
+	WIDE_SIM_COMMAND='$(WIDE_SIM_COMMAND)' tests/wide/run_model_check.sh $(LP_SRC) $(WIDE_SRC) $(WIDE_VERIFY_DIR)_models
+
+# SOURCE COMPARISON
+# The testbench, model and cases of the 3.0 copy must be those of the 2.2 copy, byte for byte, with
+# the two wide models added.
+check-wide-sources: wide-src
+	scripts/compare_sources.sh $(addprefix --added ,$(WIDE_ADDED)) $(LP_SRC) $(WIDE_SRC) $(LP_SHARED)
+
+test-check-wide-sources: wide-src
+	tests/wide/test_compare_sources.sh $(LP_SRC) $(WIDE_SRC) $(WIDE_VERIFY_DIR)_sources
+
+# MACRO CLOCK GATES
+test-wide-macro-gates: wide-src
+	WIDE_SIM_COMMAND='$(WIDE_SIM_COMMAND)' tests/wide/run_macro_gate_test.sh $(WIDE_SRC) $(LP_SRC) $(WIDE_VERIFY_DIR)_gates
+
+# All four run, and any failure fails the target.
+wide-verify:
+	@failed=; for check in test-wide-models check-wide-sources test-check-wide-sources test-wide-macro-gates; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "release 3.0 tests failed:$$failed" >&2; exit 1; fi
