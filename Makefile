@@ -97,14 +97,15 @@ SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
+CHECK_FLOORPLAN_ARGS ?=
 check-floorplan: place
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --netlist $(SYNTH_NETLIST) --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
-	  $(if $(SPARE_FLOPS),--spares '$(SPARE_FLOPS)')
+	  $(if $(SPARE_FLOPS),--spares '$(SPARE_FLOPS)') $(CHECK_FLOORPLAN_ARGS)
 
 test-check-floorplan: place
 	python3 tests/floorplan/test_check_floorplan.py --def $(PLACED_DEF) --netlist $(SYNTH_NETLIST) \
 	  --lef $(SC_LEF) $(ADDITIONAL_LEFS) --work $(RUN_DIR)/tests \
-	  $(if $(SPARE_FLOPS),--spares '$(SPARE_FLOPS)' --spare-def $(or $(SPARE_CHECK_DEF),$(PLACED_DEF)))
+	  $(if $(SPARE_FLOPS),--spares '$(SPARE_FLOPS)' --spare-def $(or $(SPARE_CHECK_DEF),$(PLACED_DEF))) $(CHECK_FLOORPLAN_ARGS)
 
 test-flow-checks:
 	tests/flow/test_flow_checks.sh
@@ -250,10 +251,10 @@ SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)
 
 # Release 1.0 is signed off first, then the ECO of release 1.1 is built from its database and
 # signed off with its own configuration (flow/eco1.mk), then the 1,100 MHz grade (flow/g1100.mk),
-# then the metal-only ECO of release 2.1 on the grade's database (flow/eco2.mk), then the power
-# recovery of release 2.2 (flow/lp.mk); all five must pass, and the 1.0, 1.1, 2.0 and 2.1 final DEFs
-# must be those of their releases. runs/release_defs.sha256 lists all four, so they are compared
-# once, after the 2.1 DEF is built.
+# then the metal-only ECO of release 2.1 on the grade's database (flow/eco2.mk), the power recovery
+# of release 2.2 (flow/lp.mk) and the memory derivative of release 3.0 (flow/wide.mk); all six must
+# pass, and the 1.0, 1.1, 2.0, 2.1 and 2.2 final DEFs must be those of their releases. They are
+# compared once, after the 2.2 DEF is built.
 signoff: gds
 	@rm -f $(SIGNOFF_STATUS)
 	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS) || echo "release 1.0 sign-off, exit $$?" >> $(SIGNOFF_STATUS)
@@ -261,8 +262,9 @@ signoff: gds
 	$(MAKE) --no-print-directory signoff-eco1 || echo "release 1.1 (ECO 1)" >> $(SIGNOFF_STATUS)
 	$(MAKE) --no-print-directory signoff-g1100 || echo "grade 1,100 MHz (release 2.0)" >> $(SIGNOFF_STATUS)
 	$(MAKE) --no-print-directory signoff-eco2 || echo "release 2.1 (ECO 2)" >> $(SIGNOFF_STATUS)
-	$(MAKE) --no-print-directory check-release-defs || echo "release 1.0, 1.1, 2.0 and 2.1 final DEFs" >> $(SIGNOFF_STATUS)
 	$(MAKE) --no-print-directory signoff-lp || echo "release 2.2 (power recovery)" >> $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory check-release-defs || echo "release 1.0, 1.1, 2.0, 2.1 and 2.2 final DEFs" >> $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory signoff-wide || echo "release 3.0 (memory derivative)" >> $(SIGNOFF_STATUS)
 	@if [ -e $(SIGNOFF_STATUS) ]; then echo "signoff failed:" >&2; cat $(SIGNOFF_STATUS) >&2; exit 1; fi
 
 own-checks:
@@ -302,7 +304,7 @@ scan-shift:
 	$(if $(filter command line,$(origin SCAN_NETLIST)),,env TIMING_DB=$(TIMING_DB) NETLIST=$(SCAN_NETLIST) \
 	  $(PNR_COMMAND) scripts/write_netlist.tcl > $(OWN_REPORTS)/netlist.log 2>&1 || { tail -3 $(OWN_REPORTS)/netlist.log; exit 1; })
 	python3 scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work $(OWN_REPORTS)/scan \
-	  --simulator '$(SCAN_SIM_COMMAND)'
+	  --simulator '$(SCAN_SIM_COMMAND)' $(if $(SCAN_MACRO_MODELS),--macro-models $(SCAN_MACRO_MODELS))
 
 vt-util:
 	@mkdir -p $(OWN_REPORTS)
@@ -332,6 +334,15 @@ hold-cells:
 	$(TIMING_ENV) HOLD_REPORT=$(OWN_REPORTS)/hold_cells.txt $(PNR_COMMAND) scripts/hold_cells.tcl \
 	  > $(OWN_REPORTS)/hold_cells.log 2>&1 || { tail -3 $(OWN_REPORTS)/hold_cells.log; exit 1; }
 	@cat $(OWN_REPORTS)/hold_cells.txt
+
+# Mean clock latency of each gated register branch against the ungated registers, at FF and SS.
+.PHONY: branch-latency
+branch-latency: NUM_CORES = $(OWN_THREADS)
+branch-latency:
+	@mkdir -p $(OWN_REPORTS) && rm -f $(OWN_REPORTS)/branch_latency.txt
+	$(TIMING_ENV) BRANCH_REPORT=$(OWN_REPORTS)/branch_latency.txt $(PNR_COMMAND) scripts/branch_latency.tcl \
+	  > $(OWN_REPORTS)/branch_latency.log 2>&1 || { tail -3 $(OWN_REPORTS)/branch_latency.log; exit 1; }
+	@cat $(OWN_REPORTS)/branch_latency.txt
 
 # Endpoints near failing by path class (ports, SRAMs, key broadcast, stall, lanes, register to
 # register), setup at SS and hold at FF.
@@ -373,3 +384,5 @@ include flow/handoff.mk
 include flow/eco1.mk
 include flow/eco2.mk
 include flow/lp.mk
+include flow/wide.mk
+include flow/wide_verify.mk

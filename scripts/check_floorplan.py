@@ -15,6 +15,8 @@ BUFFER = re.compile(r'(CK)?(BUF|INV)|HB[0-9]')
 SUPPLY_PIN_LAYERS = {'M8', 'M9'}
 LEGAL_ORIENTATIONS = {'N', 'S', 'FN', 'FS'}  # R0, R180, MY, MX
 MACRO_MASTER = 'fakeram_256x128'
+MACRO_COUNT = 6
+MACRO_CLOCK_PIN = 'clk'
 WEST_GROUP = ('*factor_sram0*', '*factor_sram2*', '*extra_sram0*')
 EAST_GROUP = ('*factor_sram1*', '*factor_sram3*', '*extra_sram1*')
 KEEP_OUT_UM = 1.0
@@ -45,6 +47,12 @@ def unescape(name):
     return name.replace('\\', '')
 
 
+def matches(name, patterns):
+    # Only * and ? are wildcards, so that bus and generate indices such as g_port[2] read literally.
+    return any(re.fullmatch('.*'.join('.'.join(re.escape(part) for part in piece.split('?'))
+                                      for piece in pattern.split('*')), name) for pattern in patterns)
+
+
 def read_lef(paths):
     masters = {}
     for path in paths:
@@ -73,15 +81,16 @@ def read_lef(paths):
 
 
 def read_def(path):
-    design = {'components': {}, 'pins': {}, 'nets': {}, 'rows': [], 'blockages': []}
+    design = {'components': {}, 'pins': {}, 'nets': {}, 'rows': [], 'row_names': [], 'blockages': []}
     with open(path) as handle:
         text = handle.read()
     design['dbu'] = int(re.search(r'UNITS DISTANCE MICRONS (\d+)', text).group(1))
     die = re.search(r'DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)', text)
     design['die'] = tuple(int(value) for value in die.groups())
-    for row in re.finditer(r'^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)', text, re.M):
-        x, y, count, _, step, _ = (int(value) for value in row.groups())
+    for row in re.finditer(r'^ROW (\S+) \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)', text, re.M):
+        x, y, count, _, step, _ = (int(value) for value in row.groups()[1:])
         design['rows'].append((x, y, x + count * step))
+        design['row_names'].append(row.group(1))
 
     section = re.search(r'^COMPONENTS \d+ ;(.*?)^END COMPONENTS', text, re.M | re.S).group(1)
     for entry in section.split(';'):
@@ -151,7 +160,7 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
-def check_outline(report, design, masters, netlist):
+def check_outline(report, design, masters, netlist, target=UTILIZATION_PCT):
     dbu = design['dbu']
     # The core is taken as the box of the rows and the macros, which sit flush with its ends.
     rows = design['rows']
@@ -163,9 +172,9 @@ def check_outline(report, design, masters, netlist):
                      for m, *_ in design['components'].values() if masters[m]['class'] == 'BLOCK')
     cell_area = synthesized_area(netlist, masters)
     utilization = 100.0 * (cell_area + macro_area) / core_area
-    report.check('utilization', abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
+    report.check('utilization', abs(utilization - target) <= UTILIZATION_TOLERANCE_PCT,
                  f'{utilization:.2f}% at the start ({cell_area:.0f} um2 of cells and {macro_area:.0f} um2 of '
-                 f'macros in {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um), target {UTILIZATION_PCT}%')
+                 f'macros in {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um), target {target}%')
     x0, y0, x1, y1 = design['die']
     aspect = (x1 - x0) / (y1 - y0)
     report.check('aspect', ASPECT[0] <= aspect <= ASPECT[1],
@@ -173,14 +182,15 @@ def check_outline(report, design, masters, netlist):
     return core
 
 
-def check_macros(report, design, masters, core):
-    macros = sorted(n for n, (m, *_) in design['components'].items() if m == MACRO_MASTER)
-    report.check('macro count', len(macros) == 6, f'{len(macros)} instances of {MACRO_MASTER}')
+def check_macros(report, design, masters, core, master=MACRO_MASTER, count=MACRO_COUNT,
+                 west_group=WEST_GROUP, east_group=EAST_GROUP):
+    macros = sorted(n for n, (m, *_) in design['components'].items() if m == master)
+    report.check('macro count', len(macros) == count, f'{len(macros)} instances of {master}')
     for name in macros:
         orient = design['components'][name][3]
         report.check('macro orientation', orient in LEGAL_ORIENTATIONS, f'{name} is {orient}')
     center = (core[0] + core[2]) / 2
-    for patterns, side, orient in ((WEST_GROUP, 'west', 'FN'), (EAST_GROUP, 'east', 'N')):
+    for patterns, side, orient in ((west_group, 'west', 'FN'), (east_group, 'east', 'N')):
         for pattern in patterns:
             found = [n for n in macros if fnmatch.fnmatch(n, pattern)]
             if len(found) != 1:
@@ -196,8 +206,83 @@ def check_macros(report, design, masters, core):
     return macros
 
 
-def check_keep_outs(report, design, masters, macros, core):
+def uncovered(region, covers):
+    pieces = [region]
+    for cover in covers:
+        remaining = []
+        for piece in pieces:
+            if not overlaps(piece, cover):
+                remaining.append(piece)
+                continue
+            if piece[0] < cover[0]:
+                remaining.append((piece[0], piece[1], cover[0], piece[3]))
+            if cover[2] < piece[2]:
+                remaining.append((cover[2], piece[1], piece[2], piece[3]))
+            left, right = max(piece[0], cover[0]), min(piece[2], cover[2])
+            if piece[1] < cover[1]:
+                remaining.append((left, piece[1], right, cover[1]))
+            if cover[3] < piece[3]:
+                remaining.append((left, cover[3], right, piece[3]))
+        pieces = remaining
+    return pieces
+
+
+def check_clock_rows(report, design, masters, macros, core, row_patterns, cell_patterns):
     dbu = design['dbu']
+    halos, columns = {}, {}
+    for name in macros:
+        x0, y0, x1, y1 = box(design, masters, name)
+        halos[name] = (x0 - KEEP_OUT_UM, y0 - KEEP_OUT_UM, x1 + KEEP_OUT_UM, y1 + KEEP_OUT_UM)
+        columns[name] = (x0 - KEEP_OUT_UM, core[1], x1 + KEEP_OUT_UM, core[3])
+
+    # CLOCK DRIVERS OF THE MACROS
+    clocked = {}
+    for terms in design['nets'].values():
+        sinks = [component for component, pin in terms if pin == MACRO_CLOCK_PIN and component in halos]
+        for component, pin in terms:
+            if sinks and component != 'PIN' \
+                    and masters[design['components'][component][0]]['pins'].get(pin) == 'OUTPUT':
+                clocked[component] = sinks[0]
+
+    # ROWS AND THEIR CELLS
+    # A clock row is accepted when it stays clear of every macro's halo, carries the clock of one
+    # macro and reaches into that macro's column. Only its cells of the listed names are exempt, and
+    # only from that macro's keep-out. Any other cell in the row fails here and counts as an intruder.
+    accepted_rows, allowed_cells = {}, {}
+    found = [(index, name) for index, name in enumerate(design['row_names']) if matches(name, row_patterns)]
+    if not found:
+        report.check('clock rows', False, f'no row named {" or ".join(row_patterns)}')
+    for index, name in found:
+        x0, y0, x1 = design['rows'][index]
+        row = (x0 / dbu, y0 / dbu, x1 / dbu, y0 / dbu + ROW_HEIGHT_UM)
+        cells = []
+        for cell, (master, x, y, _) in design['components'].items():
+            if masters[master]['class'] == 'BLOCK':
+                continue
+            if y == y0 and x0 <= x and x + round(masters[master]['size'][0] * dbu) <= x1:
+                cells.append(cell)
+        faults = [f'inside the halo of {macro}' for macro, halo in sorted(halos.items()) if overlaps(row, halo)]
+        carried = sorted({clocked[cell] for cell in cells if cell in clocked})
+        if len(carried) != 1:
+            faults.append(f'carries the clock of {len(carried)} macros')
+        elif not overlaps(row, columns[carried[0]]):
+            faults.append(f'not beside {carried[0]}')
+        where = f'{name} at x {row[0]:.2f} to {row[2]:.2f}, y {row[1]:.2f}'
+        if faults:
+            report.check('clock rows', False, f'{where}: {", ".join(faults)}')
+            continue
+        accepted_rows[index] = carried[0]
+        listed = sorted(cell for cell in cells if matches(cell, cell_patterns))
+        allowed_cells.update((cell, carried[0]) for cell in listed)
+        strays = sorted(set(cells) - set(listed))
+        report.check('clock rows', not strays, f'{where} clocks {carried[0]} with {", ".join(listed)}'
+                     + (f', and {len(strays)} cells of other names: {", ".join(strays)}' if strays else ''))
+    return accepted_rows, allowed_cells
+
+
+def check_keep_outs(report, design, masters, macros, core, clock_rows=None):
+    dbu = design['dbu']
+    accepted_rows, allowed_cells = clock_rows or ({}, {})
     columns = []
     for name in macros:
         x0, y0, x1, y1 = box(design, masters, name)
@@ -209,20 +294,46 @@ def check_keep_outs(report, design, masters, macros, core):
         width, height = masters[master]['size']
         cell = (x / dbu, y / dbu, x / dbu + width, y / dbu + height)
         for macro, column in columns:
-            if overlaps(cell, column):
+            if overlaps(cell, column) and allowed_cells.get(name) != macro:
                 intruders[macro] += 1
     report.check('keep-outs', not intruders,
                  f'cells within {KEEP_OUT_UM} um of a macro or above and below it: '
                  + (', '.join(f'{count} at {macro}' for macro, count in intruders.items()) or 'none'))
-    rows = [r for r in design['rows']
-            for _, column in columns
-            if overlaps((r[0] / dbu, r[1] / dbu, r[2] / dbu, r[1] / dbu + ROW_HEIGHT_UM), column)]
+    rows = [r for index, r in enumerate(design['rows'])
+            for macro, column in columns
+            if overlaps((r[0] / dbu, r[1] / dbu, r[2] / dbu, r[1] / dbu + ROW_HEIGHT_UM), column)
+            and accepted_rows.get(index) != macro]
     report.check('rows beside macros', not rows, f'{len(rows)} rows reach into a macro column')
+    if clock_rows is not None:
+        check_split_blockages(report, design, masters, macros, core, accepted_rows)
+        return
     blocked = [name for name, column in columns
                if not any(b[0] / dbu <= column[0] + KEEP_OUT_UM and b[2] / dbu >= column[2] - KEEP_OUT_UM
                           and b[1] / dbu <= core[1] and b[3] / dbu >= core[3] for b in design['blockages'])]
     report.check('placement blockages', not blocked,
                  'every macro column is blocked' if not blocked else f'no full-height blockage over {", ".join(blocked)}')
+
+
+def check_split_blockages(report, design, masters, macros, core, accepted_rows):
+    # With clock rows the blockage of a column may come in pieces. Their union must cover the
+    # column with its keep-out, cut to the core, all but the accepted clock rows of that macro.
+    dbu = design['dbu']
+    keep_out = round(KEEP_OUT_UM * dbu)
+    bottom, top = round(core[1] * dbu), round(core[3] * dbu)
+    open_columns = []
+    for name in macros:
+        x0, _, x1, _ = (round(value * dbu) for value in box(design, masters, name))
+        column = (max(x0 - keep_out, round(core[0] * dbu)), bottom, min(x1 + keep_out, round(core[2] * dbu)), top)
+        holes = [(x, y, end, y + round(ROW_HEIGHT_UM * dbu))
+                 for index, (x, y, end) in enumerate(design['rows']) if accepted_rows.get(index) == name]
+        gaps = uncovered(column, design['blockages'] + holes)
+        if gaps:
+            gap = min(gaps)
+            open_columns.append(f'{name} open at x {gap[0] / dbu:.3f} to {gap[2] / dbu:.3f}, '
+                                f'y {gap[1] / dbu:.3f} to {gap[3] / dbu:.3f}')
+    report.check('placement blockages', not open_columns,
+                 'every macro column is blocked, the clock rows apart' if not open_columns
+                 else '; '.join(open_columns))
 
 
 def check_pins(report, design, core):
@@ -358,6 +469,32 @@ def check_chains(report, design, masters, spare_pattern):
                  f'{len(synchronizers)} synchronizer flops, {len(stray)} on a chain')
 
 
+def add_layout_options(parser):
+    parser.add_argument('--macro-master', default=MACRO_MASTER, help='LEF master of the macros')
+    parser.add_argument('--macro-count', type=int, default=MACRO_COUNT)
+    parser.add_argument('--west-group', nargs='+', default=list(WEST_GROUP), metavar='PATTERN',
+                        help='macros mirrored at the west end, pins facing east')
+    parser.add_argument('--east-group', nargs='+', default=list(EAST_GROUP), metavar='PATTERN',
+                        help='macros upright at the east end, pins facing west, from the band outwards')
+    parser.add_argument('--clock-rows', nargs='+', metavar='PATTERN',
+                        help='rows that may stand in the column of the macro whose clock they carry')
+    parser.add_argument('--clock-row-cells', nargs='+', default=[], metavar='PATTERN',
+                        help='cells that may stand in a clock row')
+    parser.add_argument('--utilization', type=float, default=UTILIZATION_PCT, metavar='PERCENT',
+                        help='starting utilization of the release floorplan')
+
+
+def layout_arguments(args):
+    arguments = ['--macro-master', args.macro_master, '--macro-count', str(args.macro_count),
+                 '--west-group', *args.west_group, '--east-group', *args.east_group,
+                 '--utilization', repr(args.utilization)]
+    if args.clock_rows:
+        arguments += ['--clock-rows', *args.clock_rows]
+    if args.clock_row_cells:
+        arguments += ['--clock-row-cells', *args.clock_row_cells]
+    return arguments
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--def', dest='def_file', required=True)
@@ -367,6 +504,7 @@ def main():
     parser.add_argument('--spares', help='instance names of the spare flops, with * as wildcard')
     parser.add_argument('--chains-only', action='store_true',
                         help='only the scan chains and spare flops, for a layout after the tree')
+    add_layout_options(parser)
     args = parser.parse_args()
 
     masters = read_lef(args.lef)
@@ -376,9 +514,14 @@ def main():
         sys.exit(f'no LEF for {", ".join(sorted(unknown))}')
     report = Report()
     if not args.chains_only:
-        core = check_outline(report, design, masters, args.netlist)
-        macros = check_macros(report, design, masters, core)
-        check_keep_outs(report, design, masters, macros, core)
+        core = check_outline(report, design, masters, args.netlist, args.utilization)
+        macros = check_macros(report, design, masters, core, args.macro_master, args.macro_count,
+                              args.west_group, args.east_group)
+        clock_rows = None
+        if args.clock_rows:
+            clock_rows = check_clock_rows(report, design, masters, macros, core, args.clock_rows,
+                                          args.clock_row_cells)
+        check_keep_outs(report, design, masters, macros, core, clock_rows)
         check_pins(report, design, core)
         check_layers(report, design, read_settings(args.config))
     check_chains(report, design, masters, args.spares)

@@ -5,13 +5,94 @@ import re
 import subprocess
 import sys
 
-CHECKER = os.path.join(os.path.dirname(__file__), '..', '..', 'scripts', 'check_floorplan.py')
+SCRIPTS = os.path.join(os.path.dirname(__file__), '..', '..', 'scripts')
+CHECKER = os.path.join(SCRIPTS, 'check_floorplan.py')
+sys.path.insert(0, SCRIPTS)
+import check_floorplan as check
+
+COMPONENT = re.compile(r'^(\s*- (\S+) \S+ (?:\+ SOURCE \S+ )?\+ (?:PLACED|FIXED|FIRM) \( )(-?\d+) (-?\d+)( \) )(\S+)( ;)',
+                       re.M)
 
 
 def run(def_file, args, extra=()):
     command = [sys.executable, CHECKER, '--def', def_file, '--netlist', args.netlist, '--lef', *args.lef]
-    result = subprocess.run(command + list(extra), capture_output=True, text=True)
+    result = subprocess.run(command + check.layout_arguments(args) + list(extra), capture_output=True, text=True)
     return result.returncode, result.stdout
+
+
+def write(args, name, text):
+    path = os.path.join(args.work, name)
+    with open(path, 'w') as handle:
+        handle.write(text)
+    return path
+
+
+def move_components(text, moves):
+    def place(match):
+        name = check.unescape(match.group(2))
+        if name not in moves:
+            return match.group(0)
+        x, y, orient = moves[name]
+        return f'{match.group(1)}{x} {y}{match.group(5)}{orient or match.group(6)}{match.group(7)}'
+    return COMPONENT.sub(place, text)
+
+
+def clock_row_cases(args, text, good_output):
+    # CLOCK ROW AND ITS CELLS
+    masters = check.read_lef(args.lef)
+    design = check.read_def(args.def_file)
+    found = [index for index, name in enumerate(design['row_names']) if check.matches(name, args.clock_rows)]
+    if not found:
+        sys.exit(f'the layout has no row named {" or ".join(args.clock_rows)}')
+    row_name = design['row_names'][found[0]]
+    x0, y0, x1 = design['rows'][found[0]]
+    row_line = re.search(rf'^ROW {re.escape(row_name)} \S+ (-?\d+) (-?\d+) (\S+) ', text, re.M)
+    in_row = {name: (x, y, orient) for name, (master, x, y, orient) in design['components'].items()
+              if masters[master]['class'] != 'BLOCK' and y == y0 and x0 <= x < x1}
+    clock_faults = ('FAIL clock rows', 'FAIL keep-outs', 'FAIL rows beside macros', 'FAIL placement blockages')
+    results = [('good layout passes the clock rows',
+                not [line for line in good_output.splitlines() if line.startswith(clock_faults)])]
+
+    # CELL OF ANOTHER NAME IN THE CLOCK ROW
+    stray = next((name for name, (master, *_) in design['components'].items()
+                  if master.startswith('INVx1_') and name not in in_row
+                  and not check.matches(name, args.clock_row_cells)), None)
+    if stray is None:
+        sys.exit('the layout has no INVx1 cell to move into the clock row')
+    width = round(masters[design['components'][stray][0]]['size'][0] * design['dbu'])
+    bad_def = write(args, 'clock_row_stray.def',
+                    move_components(text, {stray: (x1 - width, y0, row_line.group(3))}))
+    status, output = run(bad_def, args)
+    named = [line for line in output.splitlines() if line.startswith('FAIL clock rows') and stray in line]
+    results.append(('cell of another name in the clock row fails the check and is named', status == 1 and len(named) == 1))
+
+    # CLOCK ROW MOVED BESIDE THE INNER MACRO
+    # The row and its cells move west until the row starts at the east edge of the nearest macro, on
+    # whole sites.
+    step = int(re.search(rf'^ROW {re.escape(row_name)} .* STEP (\d+) ', text, re.M).group(1))
+    edges = [round(check.box(design, masters, name)[2] * design['dbu']) for name, (master, *_) in
+             design['components'].items() if master == args.macro_master]
+    edge = max((edge for edge in edges if edge <= x0), default=None)
+    if edge is None:
+        sys.exit(f'the layout has no macro west of {row_name}')
+    shift = (x0 - edge) // step * step
+    moved = text.replace(row_line.group(0), row_line.group(0).replace(f' {x0} {y0} ', f' {x0 - shift} {y0} ', 1), 1)
+    moved = move_components(moved, {name: (x - shift, y, None) for name, (x, y, _) in in_row.items()})
+    status, output = run(write(args, 'clock_row_moved.def', moved), args)
+    beside = [line for line in output.splitlines() if line.startswith('FAIL clock rows') and 'not beside' in line]
+    results.append(('clock row beside the inner macro fails the check', status == 1 and len(beside) == 1))
+
+    # BLOCKAGE PIECE NEXT TO THE CLOCK ROW DROPPED
+    piece = re.search(rf'^\s*- PLACEMENT RECT \( {x1} {y0} \) \( -?\d+ {y0 + round(check.ROW_HEIGHT_UM * design["dbu"])} \) ;\n',
+                      text, re.M)
+    if not piece:
+        sys.exit(f'the layout has no blockage piece east of {row_name}')
+    count = int(re.search(r'^BLOCKAGES (\d+) ;', text, re.M).group(1))
+    opened = text.replace(piece.group(0), '', 1).replace(f'BLOCKAGES {count} ;', f'BLOCKAGES {count - 1} ;', 1)
+    status, output = run(write(args, 'clock_row_open.def', opened), args)
+    results.append(('blockage piece next to the clock row dropped fails the check',
+                    status == 1 and any(line.startswith('FAIL placement blockages') for line in output.splitlines())))
+    return results
 
 
 def main():
@@ -22,6 +103,8 @@ def main():
     parser.add_argument('--work', required=True)
     parser.add_argument('--spares', help='spare flops, as for the check')
     parser.add_argument('--spare-def', help='a layout after the tree, which has the spare flops')
+    parser.add_argument('--turn', metavar='PATTERN', help='macro to turn, by default the first of the east group')
+    check.add_layout_options(parser)
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
 
@@ -30,23 +113,28 @@ def main():
     good_orientation = [line for line in output.splitlines() if line.startswith('FAIL macro orientation')]
 
     # ONE MACRO TURNED BY 90 DEGREES
+    # The east group stands upright, so its first macro is the default.
     with open(args.def_file) as handle:
         text = handle.read()
-    turned, count = re.subn(r'(- \S*factor_sram1\S* fakeram_256x128 \+ FIXED \( -?\d+ -?\d+ \)) N ;',
-                            r'\1 E ;', text, count=1)
-    if count != 1:
-        sys.exit('the layout has no upright u_factor_sram1 to turn')
-    bad_def = os.path.join(args.work, 'turned_macro.def')
-    with open(bad_def, 'w') as handle:
-        handle.write(turned)
+    pattern = args.turn or args.east_group[0]
+    upright = next((match for match in re.finditer(
+        rf'^(\s*- (\S+) {re.escape(args.macro_master)} \+ FIXED \( -?\d+ -?\d+ \)) N ;', text, re.M)
+        if check.matches(check.unescape(match.group(2)), [pattern])), None)
+    if upright is None:
+        sys.exit(f'the layout has no upright {pattern} of {args.macro_master} to turn')
+    turned_name = check.unescape(upright.group(2))
+    bad_def = write(args, 'turned_macro.def', text[:upright.start()] + upright.group(1) + ' E ;' + text[upright.end():])
     bad_status, bad_output = run(bad_def, args)
-    caught = [line for line in bad_output.splitlines() if re.match(r'FAIL macro orientation: \S*factor_sram1\S* is E', line)]
+    caught = [line for line in bad_output.splitlines()
+              if re.match(rf'FAIL macro orientation: {re.escape(turned_name)} is E', line)]
 
     results = [
         ('good layout has no orientation fault', not good_orientation),
         ('turned macro fails the check', bad_status == 1),
         ('turned macro is named', len(caught) == 1),
     ]
+    if args.clock_rows:
+        results += clock_row_cases(args, text, output)
 
     # ONE SPARE FLOP WITH ITS SCAN INPUT ON scan_en
     # Spare flops are made after the tree, so this case takes a later layout (--spare-def).
@@ -64,9 +152,7 @@ def main():
         loose, count = re.subn(r'(\n\s*- scan_en \( PIN scan_en \))', r'\1 ' + pin.group(0).replace('\\', '\\\\'), loose, count=1)
         if count != 1:
             sys.exit('the layout has no scan_en net to rewire a spare flop to')
-        bad_def = os.path.join(args.work, 'loose_spare.def')
-        with open(bad_def, 'w') as handle:
-            handle.write(loose)
+        bad_def = write(args, 'loose_spare.def', loose)
         bad_status, bad_output = run(bad_def, args, spare_command)
         results += [
             ('good layout passes the spare flops', len(good_spares) == 1),
