@@ -19,22 +19,24 @@ step() {
   fi
 }
 
-# RELEASE 2.2 SOURCES
+# RELEASE 3.0 SOURCES
 # The released builds have locked inputs and are signed off by make signoff, so CI checks the release
-# 2.2 sources (the 2.1 copy with the macro clock gates) once, on the release's configuration, and runs
-# its flow through global placement. The 2.1 function checks run in the release run.
-step lp-sources make check-lp-sources
-step lp-sources-fail make test-check-lp-sources
-step lp-model python3 -m unittest discover -s build/lp/src/tests -p test_model.py
-step function signoff run signoff/sablefish_g1100_lp.toml --only lock,design,bench,coverage,mutants -j "$jobs"
-step lp-status-copy env STATUS_CHECK_OUT="$PWD/build/status_check_lp" build/lp/src/tests/crossing/run_status_check.sh
+# 3.0 sources (the 2.2 copy with three wide macros) once, on the release's configuration, and runs its
+# flow through global placement. The 2.2 function checks run in the release run.
+step wide-sources make check-wide-sources
+step wide-sources-fail make test-check-wide-sources
+step wide-models make test-wide-models
+step wide-macro-gates make test-wide-macro-gates
+step wide-model python3 -m unittest discover -s build/wide/src/tests -p test_model.py
+step function signoff run signoff/sablefish_g1100_wide.toml --only lock,design,bench,coverage,mutants -j "$jobs"
+step wide-status-copy make wide-status-copy
 
-# RELEASE 2.2: FLOW THROUGH GLOBAL PLACEMENT
-step place make place RUN=g1100_lp NUM_CORES="$jobs"
-step equivalence make equivalence RUN=g1100_lp NUM_CORES="$jobs"
-step early make early RUN=g1100_lp NUM_CORES="$jobs"
-step floorplan make check-floorplan RUN=g1100_lp NUM_CORES="$jobs"
-step floorplan-fails make test-check-floorplan RUN=g1100_lp NUM_CORES="$jobs"
+# RELEASE 3.0: FLOW THROUGH GLOBAL PLACEMENT
+step place make place RUN=g1100_wide NUM_CORES="$jobs"
+step equivalence make equivalence RUN=g1100_wide NUM_CORES="$jobs"
+step early make early RUN=g1100_wide NUM_CORES="$jobs"
+step floorplan make check-floorplan RUN=g1100_wide NUM_CORES="$jobs"
+step floorplan-fails make test-check-floorplan RUN=g1100_wide NUM_CORES="$jobs"
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
