@@ -83,8 +83,10 @@ def clock_row_cases(args, text, good_output):
     results.append(('clock row beside the inner macro fails the check', status == 1 and len(beside) == 1))
 
     # BLOCKAGE PIECE NEXT TO THE CLOCK ROW DROPPED
-    piece = re.search(rf'^\s*- PLACEMENT RECT \( {x1} {y0} \) \( -?\d+ {y0 + round(check.ROW_HEIGHT_UM * design["dbu"])} \) ;\n',
-                      text, re.M)
+    # Until the tree step the piece also covers the row's last sites, kept for the clock buffer.
+    top = y0 + round(check.ROW_HEIGHT_UM * design["dbu"])
+    piece = next((match for match in re.finditer(rf'^\s*- PLACEMENT RECT \( (-?\d+) {y0} \) \( -?\d+ {top} \) ;\n',
+                                                 text, re.M) if x0 < int(match.group(1)) <= x1), None)
     if not piece:
         sys.exit(f'the layout has no blockage piece east of {row_name}')
     count = int(re.search(r'^BLOCKAGES (\d+) ;', text, re.M).group(1))
