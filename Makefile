@@ -229,13 +229,14 @@ gds: final-db
 	      -rd seal_file= -rd out_file=$(FINAL_GDS) -rd tech_file=$(FINAL_DIR)/klayout.lyt -rd layer_map= \
 	      -r $(FLOW_HOME)/util/def2stream.py'
 
+ROUTED_PICTURE ?= doc/$(DESIGN_NAME)_routed.png
 image-routed: gds
 	$(STAGE) --name image-routed --stamp $(FINAL_DIR)/.stamp-image --log $(FINAL_DIR)/image.log \
 	  --inputs $(FINAL_DEF) flow/image.tcl \
 	  --outputs $(FINAL_DIR)/$(DESIGN_NAME).png \
 	  -- env IMAGE_DEF=$(FINAL_DEF) IMAGE_FILE=$(FINAL_DIR)/$(DESIGN_NAME).png \
 	       openroad -no_init -no_splash -exit flow/image.tcl
-	convert $(FINAL_DIR)/$(DESIGN_NAME).png -resize 1200x -colors 48 PNG8:doc/$(DESIGN_NAME)_routed.png
+	convert $(FINAL_DIR)/$(DESIGN_NAME).png -resize 1200x -colors 48 PNG8:$(ROUTED_PICTURE)
 
 # SIGN-OFF
 # Every stage is brought up to date first. The project's own checks (make targets named in

@@ -32,6 +32,7 @@ FUNC_MODE_SDC := constraints/g1100_wide_func.sdc
 SHIFT_MODE_SDC := constraints/g1100_wide_shift.sdc
 HANDOFF_SDC_PREFIX := g1100_wide_
 SIGNOFF_CONFIG := signoff/sablefish_g1100_wide.toml
+ROUTED_PICTURE := doc/sablefish_wide_routed.png
 synth: wide-src
 
 endif
@@ -119,7 +120,7 @@ wide:
 	$(MAKE) --no-print-directory gds RUN=$(WIDE_RUN)
 
 own-checks-wide:
-	@failed=; for check in wide-verify; do \
+	@failed=; for check in wide-verify check-wide-outline test-check-wide-outline ir-near-macros test-ir-near-macros; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	$(MAKE) --no-print-directory project-checks RUN=$(WIDE_RUN) || failed="$$failed project-checks"; \
 	if [ -n "$$failed" ]; then echo "release 3.0 own checks failed:$$failed" >&2; exit 1; fi
@@ -140,3 +141,36 @@ wide-status-copy: wide-src
 	  STATUS_CHECK_RTL="$(addprefix rtl/,$(filter-out sf_sram.sv,$(notdir $(sort $(wildcard rtl/*.sv)))) sf_sram_wide.sv)" \
 	  STATUS_CHECK_BENCH="tb/sablefish_tb.sv tb/ICGx1_ASAP7_75t_L.sv tb/fakeram7_256x256.sv" \
 	  $(WIDE_SRC)/tests/crossing/run_status_check.sh
+
+# OUTLINE
+# The die and the core, the box of the rows and the macros, of the 3.0 layout against those of the
+# release 1.0 final layout. The sign-off's frozen check reads the core as the box of the rows alone,
+# which the macros of 3.0 move (signoff/pending); this check stands in for that item.
+WIDE_OUTLINE_LEFS = $(SC_LEF) $(filter-out %fakeram_256x128.lef,$(ADDITIONAL_LEFS)) $(PLATFORM_DIR)/lef/$(WIDE_MACRO).lef \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+.PHONY: check-wide-outline test-check-wide-outline
+check-wide-outline:
+	python3 scripts/check_outline.py --start build/flow/current/final/$(DESIGN_NAME).def \
+	  --def $(WIDE_DIR)/final/$(DESIGN_NAME).def --lef $(WIDE_OUTLINE_LEFS)
+
+test-check-wide-outline:
+	tests/outline/test_check_outline.sh build/flow/current/final/$(DESIGN_NAME).def $(WIDE_DIR)/final/$(DESIGN_NAME).def \
+	  build/wide_outline_tests $(WIDE_OUTLINE_LEFS)
+
+# DROP NEAR THE MACROS
+# The static drop of the sign-off's last run of this configuration, within 20 um of each macro, with the
+# worst instance and its distance from the macro; test-ir-near-macros shows it failing at a limit of 1%.
+WIDE_IR_DIR := build/signoff/sablefish_g1100_wide/ir
+WIDE_IR_LIMIT_PCT ?= 3
+.PHONY: ir-near-macros test-ir-near-macros
+ir-near-macros:
+	python3 scripts/ir_near_macros.py --def $(WIDE_DIR)/final/$(DESIGN_NAME).def \
+	  --lef $(SC_LEF) $(filter-out %fakeram_256x128.lef,$(ADDITIONAL_LEFS)) $(PLATFORM_DIR)/lef/$(WIDE_MACRO).lef \
+	  --map VDD=$(WIDE_IR_DIR)/VDD.voltage.csv VSS=$(WIDE_IR_DIR)/VSS.voltage.csv --supply 0.7 --limit-pct $(WIDE_IR_LIMIT_PCT)
+
+test-ir-near-macros:
+	@if $(MAKE) --no-print-directory ir-near-macros WIDE_IR_LIMIT_PCT=1 > build/ir_near_macros_test.txt 2>&1; then \
+	  echo "test-ir-near-macros: a limit of 1% passed, but must fail" >&2; exit 1; fi; \
+	grep -q '^ir near macros: FAIL' build/ir_near_macros_test.txt || \
+	  { echo "test-ir-near-macros: no FAIL verdict at a limit of 1%" >&2; exit 1; }; \
+	echo "test-ir-near-macros: a limit of 1% fails as it must"

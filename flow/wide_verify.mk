@@ -7,7 +7,7 @@ WIDE_SRC ?= build/wide/src
 WIDE_ADDED := tb/fakeram7_256x256.sv tests/scan/fakeram7_256x256.sv
 WIDE_VERIFY_DIR := build/wide_verify
 
-.PHONY: test-wide-models check-wide-sources test-check-wide-sources test-wide-macro-gates wide-verify
+.PHONY: test-wide-models check-wide-sources test-check-wide-sources test-wide-macro-gates test-wide-enable-check wide-verify
 
 # MODEL CHECK
 # Each wide model against a pair of 256 x 128 models of its kind, and a copy with a wrong read bit.
@@ -27,8 +27,15 @@ test-check-wide-sources: wide-src
 test-wide-macro-gates: wide-src
 	WIDE_SIM_COMMAND='$(WIDE_SIM_COMMAND)' tests/wide/run_macro_gate_test.sh $(WIDE_SRC) $(LP_SRC) $(WIDE_VERIFY_DIR)_gates
 
-# All four run, and any failure fails the target.
+# MACRO ENABLES
+# Every macro's ce against the accesses of the cycle before, and a copy that enables factor half 1
+# for every read.
+test-wide-enable-check: wide-src
+	WIDE_SIM_COMMAND='$(WIDE_SIM_COMMAND)' tests/wide/run_enable_check.sh $(WIDE_SRC) $(WIDE_VERIFY_DIR)_enables
+
+# All five run, and any failure fails the target.
 wide-verify:
-	@failed=; for check in test-wide-models check-wide-sources test-check-wide-sources test-wide-macro-gates; do \
+	@failed=; for check in test-wide-models check-wide-sources test-check-wide-sources test-wide-macro-gates \
+	  test-wide-enable-check; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "release 3.0 tests failed:$$failed" >&2; exit 1; fi

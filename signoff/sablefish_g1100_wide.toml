@@ -32,6 +32,11 @@ sdc = ["constraints/g1100_wide_shift.sdc"]
 [[macro]]
 name = "fakeram7_256x256"
 
+# The start layout of release 1.0 holds the 256 x 128 macros, whose views the frozen check needs to read
+# it; the 3.0 design has none of them.
+[[macro]]
+name = "fakeram_256x128"
+
 [power]
 workload = "test=workload,case_dir=cases"
 mode = "func"
@@ -101,3 +106,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement; the RTL ties scan_out low"
+
+# MACRO ENABLES
+# Every macro's ce against the factor buffer's accesses of the cycle before, where the RTL hierarchy
+# stands, and against its gate enables in the flattened mutant netlist. The testbench is that of
+# release 2.2, which sees only the lanes' words.
+[[extra_bench]]
+top = "wide_enable_tb"
+files = ["build/wide/src/tb/sablefish_tb.sv", "tests/wide/enable_check_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload +case_dir=build/wide/src/tests/cases", "+test=stalls +case_dir=build/wide/src/tests/cases", "+test=reset_core +case_dir=build/wide/src/tests/cases"]
