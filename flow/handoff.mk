@@ -26,10 +26,10 @@ HANDOFF_CORNER_LIBS = $$(case $$corner in (slow) echo '$(LIB_FILES)';; (fast) ec
         handoff-views
 .NOTPARALLEL: handoff
 
-# The views are those of release 2.2 unless HANDOFF_RUN names another run: g1100_eco2 for release 2.1,
-# g1100 for release 2.0, eco1 for release 1.1, current for release 1.0. Each run's modes take its own
-# SDC pair.
-HANDOFF_RUN ?= g1100_lp
+# The views are those of release 3.0 unless HANDOFF_RUN names another run: g1100_lp for release 2.2,
+# g1100_eco2 for release 2.1, g1100 for release 2.0, eco1 for release 1.1, current for release 1.0.
+# Each run's modes take its own SDC pair.
+HANDOFF_RUN ?= g1100_wide
 ifeq ($(RUN),$(HANDOFF_RUN))
 handoff: handoff-start handoff-sdc handoff-sdc-check handoff-liberty handoff-abstract handoff-copy handoff-reports \
   handoff-views
