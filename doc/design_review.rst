@@ -7,8 +7,9 @@ S1 to S6, the closure of the layout added C1 to C9, and the review of the
 release 1.1 change request (ECO 1) added E1 to E5 and the rows after them, and the plan
 of the 1,100 MHz grade (release 2.0) added G1 to G5, with G6 and the rows after
 them from working its cases through the first layouts. The metal-only change
-request of release 2.1 (ECO 2) added T1 to T4, and the power recovery of
-release 2.2 added P1 to P4. Each row gives the failing case, its severity, what the
+request of release 2.1 (ECO 2) added T1 to T4, the power recovery of
+release 2.2 added P1 to P4, and the memory derivative of release 3.0 added W1
+to W3, which were taken into its plan before the RTL changed. Each row gives the failing case, its severity, what the
 specification now says, and the testbench run or flow run that covers it. The
 runs are the plusargs of the testbench (``+test=NAME``) and the records in
 ``runs/``.
@@ -526,3 +527,39 @@ runs are the plusargs of the testbench (``+test=NAME``) and the records in
        hold cells 368 on 323 endpoints, all hold cells 3,718; before repair
        on one tree, 178 scan endpoints and 605 ps of need against 166 and
        961 ps with the P3 order (trial runs q1 and q0).
+   * - W1
+     - The power goal of the memory derivative took the 256 x 128 as free of
+       leakage, and left out the buses that the frozen pins force across the
+       band: every wide macro needs both 128-bit halves of the write beat,
+       about 59,400 um of write wire and 17,900 um more of read wire, about
+       1.8 mW before repeaters. On that basis the plan's 51.0 mW came to
+       51.2 mW.
+     - high
+     - The goal was derived again (54.80 mW less 6.16 mW for three macros'
+       clock-pin energy and leakage, plus about 2.2 mW of buses, about
+       50.8 mW) and set at 52.5 mW. The east word select is kept as a net of
+       its own, so that only ``u_half0_sram``'s read bits cross the band.
+     - R26: power of two floorplans on the final layout (50.93 and
+       49.77 mW); R27: 49.81 mW by group and per macro against 2.2's
+       54.80 mW (R24).
+   * - W2
+     - About 512 read and write nets cross the middle of the band, where the
+       sorter, the FIFOs and the sampler's key buffer sit and the grade had no
+       horizontal tracks to spare.
+     - medium
+     - The words of ``u_half1_sram`` and ``u_extra_sram`` are selected at the
+       east end, the buses get rows of their own at the north and south edges
+       of the band's middle with their repeaters fenced there, and the middle
+       joins the risks proved at global route.
+     - R26: the trial without bus rows overflowed one gcell on the sampler's
+       key buffer; with them, no overflow; M4 61% and M6 39% of their tracks
+       across x 150 to 220 um on the main run (``scripts/track_use.py``).
+   * - W3
+     - The clock pin of ``u_extra_sram`` faces the back of ``u_half1_sram``,
+       about 42 um from the nearest row, which gives about 49 ps of clock
+       slew at TT from a buffer in the band.
+     - medium
+     - A short clock row above the channel holds the macro's gate and clock
+       buffer next to the pin, and the 45 ps target stays.
+     - R27: ``make macro-clocks`` 28.8 ps at TT on ``u_extra_sram`` (30.0 and
+       31.6 ps on the others), 42.9 to 45.9 ps at SS.

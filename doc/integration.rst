@@ -7,10 +7,11 @@ places it eight times, once per cluster, as a flat ASAP7 hard block with a
 standard cells in release 1.1 (65,154 in 1.0, flow summary) and six
 ``fakeram_256x128`` macros. Release 2.0 is its 1.1 GHz speed grade in the
 same outline and pins, with 66,974 cells. Release 2.1 is release 2.0 changed
-in metal only, and release 2.2 is the 2.1 function laid out anew with gated
-macro clocks, 65,226 cells.
+in metal only, release 2.2 is the 2.1 function laid out anew with gated
+macro clocks, 65,469 cells, and release 3.0 is the 2.2 function with three
+``fakeram7_256x256`` in place of the six macros, 64,916 cells.
 
-Apart from the sections Release 2.2, Release 2.1, Release 2.0 and Release 1.1, these notes describe the release 1.0
+Apart from the sections Release 3.0, Release 2.2, Release 2.1, Release 2.0 and Release 1.1, these notes describe the release 1.0
 layout, the final database with checksum 80272405924f in the views' README of
 that release (``make handoff HANDOFF_RUN=current``). Its scan
 chains are stitched again after the clock tree, its SRAM clock buffers are
@@ -22,6 +23,52 @@ the report or session that gave it. Our timing sessions read that database
 with its SPEF and then the project's constraints. Sign-off figures come from
 the whole sign-off run R09 on this layout.
 Figures of earlier layouts name their run.
+
+Release 3.0
+-----------
+
+Release 3.0 (``sablefish_g1100_wide``) has the function of release 2.2, with
+the same cycles, and holds the factor buffer and the extra rows in three
+``fakeram7_256x256`` instead of six ``fakeram_256x128`` (plan, Memory
+derivative). Its figures come from the whole sign-off R27 of its final
+layout and from the views that ``make handoff`` builds from it.
+
+For software nothing changes: ports, registers, ``ID`` (0x5346_0360), timing
+budgets and behaviour are those of 2.2, and so is every token of the
+testbench's cases (33,189 cycles a token).
+
+For the chip:
+
+* Three macros a block, 24 on the chip instead of 48, each 33.25 x 84 um:
+  ``u_buffer.u_half0_sram.u_macro`` at the west end, ``u_half1_sram`` and
+  ``u_extra_sram`` at the east end. The GDS holds them as empty cells, which
+  the top fills with the macro's layout, as before. Test and repair of the
+  macros follow the wide macro's own rules; one word of 256 bits holds what a
+  pair of 256 x 128 words held.
+* Outline, ports, pins, pin order and the supply pins on M8 and M9 are those
+  of release 1.0, so the block drops into the same slot. The rows inside the
+  core moved with the macros, which the sign-off's frozen check counts as a
+  change of the core (open row in ``signoff/pending``); the core of rows and
+  macros is that of 1.0 (``make check-wide-outline``).
+* Power on the workload is 49.81 mW a block against 54.80 mW in 2.2, so the
+  eight instances draw about 398.5 mW against 438.4 mW. By their Liberty the
+  macros of one block draw 4.45 mW (``u_half0_sram``), 3.03 mW
+  (``u_half1_sram``) and 0.16 mW (``u_extra_sram``), against 3.06 to 3.12 mW
+  for each factor macro and 0.16 mW for each extra macro in 2.2. The limits
+  allow 6.6 mW of access a wide macro in the drop analysis. All macro figures
+  are estimates on a typical-only view.
+* Timing inside the block: +51.9 ps setup at SS and +6.8 ps hold at FF, so
+  the 6 ps for flat timing are kept. The port-register skew is 6.5 ps at SS.
+* IR drop reads 1.97% on VDD and 1.38% on VSS, against the 3% shared with
+  the chip's grid; within 20 um of a macro it reaches 1.97% beside
+  ``u_half1_sram`` (``make ir-near-macros``).
+* The 48 spare groups of the grade are placed again with the same contents
+  and rules, at new places: a metal-only change takes them from the 3.0 DEF.
+* Scan: 16 chains, 15 on ``clk`` (1,096 or 1,097 flops) and one on ``pclk``
+  (225); the chain list of the 3.0 build (``build/flow/g1100_wide/cts/``)
+  is the one that patterns must use.
+* The timing views of 3.0 and 2.2 are built by the mended generator (below),
+  and the top-level check passes on both.
 
 Release 2.2
 -----------
@@ -60,22 +107,13 @@ For the chip:
   ``pclk``), but the order of the flops within the ``clk`` chains is new; the
   chain list of the 2.2 build (``build/flow/g1100_lp/cts/scan_chains.tsv`` and
   ``scan_order.txt``) is the one that patterns must use.
-* ``make handoff`` builds the 2.2 views by default (``HANDOFF_RUN=g1100_eco2``
-  gives 2.1). They were read into a top session that instantiates the block
-  from its LEF and Liberty (``make handoff-top``), and every port check
-  there was compared with the block's own. Inputs agree within 3.3 ps at SS
-  and 2.4 ps at FF, except two faults of the timing models, which are listed
-  with their causes (``tests/handoff/allowed_g1100_lp.tsv``) and not mended:
-  the clock-to-output arcs carry no derate, so output arrivals read 28 to
-  30 ps early at SS on ``clk`` (partly offset by the block's CRPR credit of
-  12 to 40 ps, which the top lacks; the net differences are -12.0 to
-  +10.2 ps), and the reset inputs' setup arc includes the clock latency to the
-  first synchronizer stage, so the top reads ``rst_n`` 303 ps and
-  ``presetn`` 103 ps better than the block at SS. A top must add the 5%
-  derate to the block's clock-to-output arcs (the note under Hand-off views
-  that the models carry the SDC's derates holds for the input checks, not for
-  these arcs), and time ``rst_n`` and ``presetn`` against the block's own
-  bound of one ``clk`` period.
+* ``make handoff HANDOFF_RUN=g1100_lp`` builds the 2.2 views (the default
+  is 3.0). They were first read into the top session with two faults of the
+  timing models: clock-to-output arcs without the derate and reset setup
+  arcs that held the clock latency. The generator is mended (Hand-off views),
+  the 2.2 views were built again from the unchanged 2.2 database, and every
+  port now reads 0.6 to 4.3 ps less slack in the top than in the block at SS
+  and FF, none more.
 
 Release 2.1
 -----------
@@ -1085,9 +1123,23 @@ its own with the final database and its SPEF, and gave the slacks of the
 project's SDC within 0.5 ps, except the lower output slack described under
 Output budgets.
 
-The Liberty models are written in the functional mode, one for each corner,
-under the hand-off SDC. They include the SDC's derates (5% on cells and wires,
-10% on the SRAM's arcs), so the top must not derate the block's arcs again.
+The Liberty models are written in the functional mode, one for each corner
+in a session of its own, under the hand-off SDC. They include the SDC's
+derates (5% on cells and wires, 10% on the SRAM's arcs), so the top must not
+derate the block's arcs again. The writer leaves the derate out of the
+clock-to-output arcs and holds the capture latency in the setup check of an
+input that the SDC bounds with ``-ignore_clock_latency`` (the resets), so
+``flow/handoff_liberty.tcl`` mends both: each output's tables are scaled by
+its path's derated arrival over the plain one, the block's own clock-path
+credit (the project SDC's slack less the hand-off SDC's, 7.5 to 39.9 ps) is
+taken off the late tables and added to the early ones, the latency is
+added back to the resets' setup checks, and a guard of 2 ps on every check
+and early arc covers the top's port drivers, which see the model's pin
+capacitance rather than the extracted port nets. ``make handoff-top`` reads
+the views into a top session at SS and FF and fails on any port with more
+than 1 ps more slack in the top than in the block, and on any difference
+over 5 ps that ``tests/handoff/allowed_RUN.tsv`` does not list with its
+cause; for 3.0 and 2.2 those lists hold only the untimed ports.
 ``scan_en``, ``paddr[1:0]`` and ``tok_data[31:18]`` have no arc. ``scan_en``
 is held constant in both modes, ``paddr[1:0]`` is not read and the upper
 ``tok_data`` bits are constant.

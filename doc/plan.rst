@@ -1341,3 +1341,184 @@ final layout (R24; 54.83 mW on the R23 layout), with the extra macros at
 0.16 mW and the factor macros at 3.06 to 3.12 mW each by their Liberty.
 Figures by group and by macro are in run records R23 and R24, and the macro
 figures are estimates, because the macro's Liberty is typical only.
+
+Memory derivative (release 3.0)
+--------------------------------
+
+Release 3.0 is the release 2.2 function with three ``fakeram7_256x256`` in
+place of the six ``fakeram_256x128``, at the grade's 0.909 ns in the release
+1.0 slot. Its configuration and level is ``sablefish_g1100_wide``. The RTL is
+the 2.2 copy with the patch set ``eco/wide/`` applied by
+``eco/wide/apply.sh`` (``build/wide/src``), which may change files under
+``rtl/`` only and adds the two simulation models of the wide macro, for the
+testbench (``tb/``) and for the scan shift (``tests/scan/``). ``make
+check-wide-sources`` compares the copy's testbench, model and cases with the
+2.2 copy's byte for byte, apart from those two files, which it names. The
+files that build 1.0 to 2.2 stay as they are.
+
+Macros and words
+~~~~~~~~~~~~~~~~
+
+The wide macro is 33.25 x 84 um, single-port, one read or write a cycle, no
+write mask, with its 523 signal pins on one 84 um edge on M4 at 0.144 um.
+Its Liberty is typical only (218 ps clock to output, 50 ps setup and hold,
+25 fF on ``clk``, 1.345 pJ an edge, 128.9 uW of leakage), so its arcs take
+the 10% derate of ``constraints/g1100_wide_*.sdc`` and every macro figure is
+an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Instance
+     - Replaces
+     - Contents
+   * - ``u_half0_sram``
+     - ``u_factor_sram0``, ``u_factor_sram1``
+     - factor half 0
+   * - ``u_half1_sram``
+     - ``u_factor_sram2``, ``u_factor_sram3``
+     - factor half 1
+   * - ``u_extra_sram``
+     - ``u_extra_sram0``, ``u_extra_sram1``
+     - extra rows
+
+Word w holds rows 4w to 4w+3, row 4w+r in bits 64r+63 to 64r. Bits 127 to 0
+are what the west macro of a pair held and bits 255 to 128 what the east one
+held, so a write beat fills one word and one read gives one logit beat. Each
+macro has its own ``ce_q``, ``we_q``, address and 256-bit write data
+registers and its own ``sf_clock_gate`` on ``ce_q``, as each macro had in
+2.2. The read hold register, the stall on ``ce_in`` and the undefined output
+after a cycle with ``ce_in`` low stay as they are. The word of
+``u_half1_sram`` or ``u_extra_sram`` is selected first (``east_row``), and the
+final select takes ``u_half0_sram``'s word or that one. ``east_row`` is kept
+as a net of its own: synthesis otherwise merges both selects into one AO222 a
+bit beside the east macros, and every read bit of ``u_half0_sram`` crosses the
+band (run R26).
+
+Floorplan
+~~~~~~~~~
+
+The outline and pins are those of release 1.0. ``flow/wide_floorplan.tcl``
+finds the macros by query and turns the pin edge of each to the band:
+
+* ``u_half0_sram`` at the west end, mirrored, pins facing east.
+* ``u_half1_sram`` at the east end, upright, pins facing west.
+* ``u_extra_sram`` outside it, upright, its pins facing the back of
+  ``u_half1_sram`` across a 4.32 um channel. Its 523 pin nets cross
+  ``u_half1_sram`` on M6, whose 1,312 tracks over the macro leave about
+  1,125 free of the supply straps (46% used).
+* A halo of 4.32 um on the band side and 2.16 um above and below, as in 2.2.
+  The band runs from 38.66 to 295.84 um, 13 um wider than in 2.2.
+* A clock row of 30 sites above the channel, clear of the macro grid's 1 um
+  halo, holds a tap, ``u_extra_sram``'s clock gate and its clock buffer. The
+  pin lies about 42 um from the band, where a buffer would give about 49 ps
+  of slew at TT against the 45 ps target (review row W3).
+* Bus rows: 24 rows at the south and at the north edge of x 90 to 250 um are
+  kept free while the logic is placed and then fenced for the write and read
+  buses' buffers (review row W2).
+
+The plan placed lanes 0 and 1 with their capture registers at the west end
+and lanes 2 and 3 at the east end, and weighed the lanes at the centre
+against it. Both routed at global route with no overflow, the first with the
+better slack and less congestion. Left to placement, the lanes went east
+beside the capture registers, with the sorter and sampler west of them, and
+that routed with 11% less wire, 27% fewer hold cells and 1.2 mW less power
+than the plan's floorplan, so the release keeps it (``LANE_PLACEMENT =
+free``, run R26). The outer macro's clock row and the bus rows are as above
+in every case.
+
+Note that the sign-off's frozen check reads the outline as the die and the
+core, and takes the core as the box of the rows. Release 1.0's rows run from
+64.206 to 307.854 um, where its macro groups' keep-outs cut them. With two wide
+macros and their channel at the east end, the east keep-out needs 75.1 um
+against the 63.1 um that release 1.0 left, so no floorplan of the plan keeps
+that box. The die, the core of rows and macros, the ports, pins and pin order
+are those of release 1.0 (``make check-wide-outline``), and the frozen
+outline item stays open in ``signoff/pending``.
+
+Clock tree
+~~~~~~~~~~
+
+``flow/wide_cts.tcl`` is the tree step of 2.2 with three gated macros. Each
+gate is fed from the net four levels above the ungated leaf nearest to its
+macro's clock pin, with the macro's ``BUFx6f`` beside the pin (in the clock
+row for ``u_extra_sram``), and the stage fails if a macro leads its input
+registers by under 10 ps at FF after the last move. Four levels reach the
+trunk in this tree, so the macros lead by 78 to 123 ps on the final layout
+(R27), which costs the input paths setup slack that they have (at least
++297.8 ps at the macro pins at SS).
+
+The register branches are brought to one insertion delay after the tree.
+Each branch, a register gate or an ungated leaf buffer, is compared with
+the mean clock arrival of all registers at FF, weighted by their number, on
+a sample of 24 of its registers. A branch more than 5 ps late moves its gate
+one level up (never onto the trunk), one as early gets a ``BUFx2`` ahead of
+it, and the change is undone if it leaves the branch further off. ``make
+branch-latency`` reports every branch on the final layout.
+
+Power grid and drop
+~~~~~~~~~~~~~~~~~~~
+
+The grid is that of 2.2 (``flow/pdn.tcl``): the macro grid's M5 straps at
+2.7 um reach the wide macro's M4 supply stripes and join the core's M6 and
+M8 straps. The limits allow 6.6 mW of access a wide macro, twice the
+256 x 128's 3.3 mW, since an access reads or writes twice the bits. ``make
+ir-near-macros`` reads the sign-off's voltage maps and gives the drop within
+20 um of each macro with its worst instance and that instance's distance from
+the macro.
+
+Budgets and targets
+~~~~~~~~~~~~~~~~~~~
+
+The grade's budgets hold: 0.909 ns at SS with 5% OCV and the same
+uncertainties, hold at FF with 6 ps kept for flat chip timing, the port
+budgets as shares of the period, at most 106,000 cells, SLVT at most 32% of
+cells, 3% drop, the throughput bound and the 1.0 outline. Power is at most
+52.5 mW on the workload: 2.2's 54.80 mW, less about 2 x 2.87 mW of clock-pin
+energy on the factor halves, 0.03 mW on the extra rows and 0.39 mW of
+leakage for three macros fewer, plus about 2.2 mW for the buses that now
+cross the band, gives about 50.8 mW (review row W1). The project's own
+targets are at most 4,000 hold cells with cells and endpoints per class,
+at most 45 ps of clock slew at each macro pin at TT, the 48 spare groups of
+the grade, the grade's port-register skew, the stall and broadcast report at
+SS and FF, and chain wire within 10% of 2.2's 37,915.5 um.
+
+Hold cells by class
+~~~~~~~~~~~~~~~~~~~
+
+From ``make hold-cells`` on the final layouts (R24 for 2.2, R27 for 3.0):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Class
+     - 2.2 cells (endpoints)
+     - 3.0 cells (endpoints)
+     - Change
+   * - Scan inputs
+     - 368 (323)
+     - 291 (261)
+     - not traced
+   * - SRAM pins
+     - 57 (57)
+     - 0 (0)
+     - the macros lead by 78 to 123 ps
+   * - Ports
+     - 891 (428)
+     - 1,103 (456)
+     - the budgets' minimum delay of 0 as in 2.2; the rise was not traced
+   * - Register to register
+     - 2,401 (1,934)
+     - 2,107 (1,767)
+     - the branches lie closer to one insertion delay (worst mean 6.5 ps
+       against 11.7 ps); not traced further
+   * - Reset synchronizer
+     - 1 (1)
+     - 1 (1)
+     -
+   * - Total
+     - 3,718
+     - 3,502
+     -
