@@ -6,7 +6,7 @@ It is written so that a testbench can be built from it and from the number
 formats in the specification. Every rule that a test needs is
 given once, here or there.
 
-It describes releases 2.1 and 2.2, which are the same at every port and
+It describes releases 2.1, 2.2 and 3.0, which are the same at every port and
 register. The releases differ as follows, and each difference
 is marked with its release below. Ports, pins and throughput are the same in
 every release.
@@ -30,6 +30,10 @@ every release.
      - Same function as 2.1, ``ID`` included. Each macro is clocked only in
        the cycles in which it reads or writes, which is not visible at the
        ports
+   * - 3.0
+     - Same function and cycles as 2.2, ``ID`` included. Three 256 x 256
+       macros hold the words that six 256 x 128 macros held, which is not
+       visible at the ports
 
 Ports
 -----

@@ -1298,3 +1298,81 @@ Known gaps
   holds X.
 * No drawn mutant falls in the new gate instances. The late-gate copy stands
   in for one.
+
+Release 3.0
+-----------
+
+Release 3.0 changes the RTL only inside the factor buffer, which drives three
+``fakeram7_256x256`` (``u_half0_sram``, ``u_half1_sram``, ``u_extra_sram``)
+through the wrapper ``sf_sram_wide``, each with its own clock gate. The
+testbench, model and cases are those of release 2.2 byte for byte, and the
+copy adds the project's two simulation models of the wide macro. The
+sign-off's bench, coverage and mutants run the 2.2 bench on the 3.0 RTL with
+the kit's model of the macro as the sign-off corrects it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Check
+     - What it shows
+   * - ``make check-wide-sources``
+     - ``tb/``, ``model/`` and ``tests/`` of the 3.0 copy equal those of the
+       2.2 copy, apart from ``tb/fakeram7_256x256.sv`` and
+       ``tests/scan/fakeram7_256x256.sv``, which must be there and not in
+       2.2. ``make test-check-wide-sources`` changes one line in the
+       testbench, the model, a case and the 256 x 128 scan model, adds a
+       file, removes a file and removes a wide model, and each must fail.
+   * - ``make test-wide-models``
+     - Each wide model (the testbench's and the scan simulation's) against
+       two 256 x 128 models of its kind side by side on 4,000 cycles of the
+       same random accesses (827 writes, 1,965 reads, 606 of them right after
+       a cycle with ``ce_in`` low), the wide word equal to {east, west} with
+       X matching X. A copy of each wide model with read bit 200 inverted
+       must fail, and does (2,060 and 2,941 mismatches).
+   * - ``make test-wide-macro-gates``
+     - Over the whole ``workload`` and ``stalls`` cases on the 3.0 RTL, each
+       macro clock pin has one rising edge in each cycle with its ``ce_in``
+       high and none in the others, and the lane words and macro enables
+       equal those of the same runs on the 2.2 RTL in every cycle. Copies
+       with a gate enabled one cycle late, and with factor half 1 enabled on
+       every read, must fail.
+   * - ``make test-wide-enable-check``, and the extra bench of the sign-off
+     - ``tests/wide/enable_check_tb.sv`` wraps the unchanged testbench and
+       checks every macro's ``ce`` against the factor buffer's accesses of
+       the cycle before, at its ports where the RTL hierarchy stands and at
+       its gate enables in the sign-off's flattened mutant netlist. A copy
+       that enables ``u_half1_sram`` on every read must fail. In the
+       sign-off it catches mutant 8 of the 3.0 draw.
+   * - ``make wide-status-copy``
+     - The status copy check on the 3.0 copy.
+   * - Sign-off bench, coverage and mutants on ``sablefish_g1100_wide``
+     - The 12 runs of the 2.2 bench on the 3.0 RTL, with 33,189 cycles a
+       token and every token as in 2.2, and the three runs of the extra
+       bench.
+   * - Scan shift, four-state reset simulation, equivalence, crossings
+     - ``make scan-shift RUN=g1100_wide`` shifts through all 16 chains of the
+       final netlist with the wide scan model; the sign-off's gate
+       simulation from random and all-ones starts, its equivalence and RTL
+       checks, and its crossing check run on 3.0.
+   * - ``make macro-clocks RUN=g1100_wide``
+     - On the final layout, each macro's clock pin is driven through its own
+       gate, with at most 45 ps of slew at TT, a lead of at least 10 ps at FF,
+       and no negative slack at the gate's enable or the macro's input pins.
+
+Known gaps
+~~~~~~~~~~
+
+* The testbench sees only the lanes' words, so a fault that enables a macro
+  when it is not accessed, without changing a word, passes it. Mutant 8 of
+  the 3.0 draw is such a fault. The extra bench catches it, but an extra
+  bench does not count at a release.
+* In the mutant netlist the extra bench reads the accesses from the factor
+  buffer's own gate enables, so a fault shared by ``ce`` and those enables
+  (in the fill decode, say) would pass it there; the port check catches it
+  in the RTL runs.
+* The model check runs one seed of 4,000 cycles, with X driven on the inputs
+  only while ``ce_in`` is low.
+* The sign-off's bench uses the kit's macro model, which corrupts the whole
+  memory when ``ce_in`` is high with X on ``we_in`` or ``addr_in``, not the
+  project's bench model.
