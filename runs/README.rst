@@ -508,4 +508,84 @@ the diagnosis and what followed.
      - 0
      - 65,154 / 65,252 / 66,974 / 66,974 / 65,469
      - R25
-
+   * - wide t0
+     - global route, stopped on 1 overflowing gcell (no bus rows)
+     - +17.3
+     - 0
+     - \-
+     - 1
+     - \-
+     - \-
+     - R26
+   * - wide d56
+     - global route, density 0.56
+     - +21.3
+     - 0
+     - -1.5
+     - 0
+     - \-
+     - 65,602
+     - R26
+   * - wide b24
+     - global route, bus rows
+     - +24.6
+     - 0
+     - +7.5
+     - 0
+     - \-
+     - 65,143
+     - R26
+   * - wide first
+     - GDS, plan's floorplan (lanes at both ends); power 50.93 mW
+     - +19.2
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 66,024 (global route)
+     - R26
+   * - wide centre
+     - global route, lanes at the centre
+     - +26.0
+     - 0
+     - +7.8
+     - 0
+     - \-
+     - 66,981
+     - R26
+   * - wide free
+     - GDS, lanes left to placement; power 49.77 mW
+     - +20.4
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 63,858 (global route)
+     - R26
+   * - wide bal
+     - global route, branches moved to the ungated registers' mean; 3,749 hold cells
+     - +22.4
+     - 0
+     - +8.0
+     - 0
+     - \-
+     - 64,891
+     - R26
+   * - wide f2, bal2
+     - global route, branch balance on the mean of all registers (no change made)
+     - +29.3
+     - 0
+     - +7.4
+     - 0
+     - \-
+     - 64,908
+     - R26
+   * - R27 wide
+     - GDS; sign-off, OPEN on the frozen outline, recorded
+     - +51.9 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     - 0
+     - 0
+     - 64,916
+     - R27
