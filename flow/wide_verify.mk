@@ -7,7 +7,7 @@ WIDE_SRC ?= build/wide/src
 WIDE_ADDED := tb/fakeram7_256x256.sv tests/scan/fakeram7_256x256.sv
 WIDE_VERIFY_DIR := build/wide_verify
 
-.PHONY: test-wide-models check-wide-sources test-check-wide-sources test-wide-macro-gates test-wide-enable-check wide-verify
+.PHONY: test-wide-models check-wide-sources test-check-wide-sources test-wide-macro-gates test-wide-enable-check test-wide-reset-sim wide-verify
 
 # MODEL CHECK
 # Each wide model against a pair of 256 x 128 models of its kind, and a copy with a wrong read bit.
@@ -33,9 +33,15 @@ test-wide-macro-gates: wide-src
 test-wide-enable-check: wide-src
 	WIDE_SIM_COMMAND='$(WIDE_SIM_COMMAND)' tests/wide/run_enable_check.sh $(WIDE_SRC) $(WIDE_VERIFY_DIR)_enables
 
-# All five run, and any failure fails the target.
+# FOUR-STATE RESET
+# The testbench's reset cases on the 3.0 RTL in the four-state simulator, and a copy whose owner flags
+# have no reset, which must fail.
+test-wide-reset-sim: wide-src
+	WIDE_SIM_COMMAND='$(WIDE_SIM_COMMAND)' tests/wide/run_reset_sim.sh $(WIDE_SRC) $(WIDE_VERIFY_DIR)_reset
+
+# All six run, and any failure fails the target.
 wide-verify:
 	@failed=; for check in test-wide-models check-wide-sources test-check-wide-sources test-wide-macro-gates \
-	  test-wide-enable-check; do \
+	  test-wide-enable-check test-wide-reset-sim; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "release 3.0 tests failed:$$failed" >&2; exit 1; fi
