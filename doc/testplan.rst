@@ -1352,9 +1352,13 @@ the kit's model of the macro as the sign-off corrects it.
        bench.
    * - Scan shift, four-state reset simulation, equivalence, crossings
      - ``make scan-shift RUN=g1100_wide`` shifts through all 16 chains of the
-       final netlist with the wide scan model; the sign-off's gate
-       simulation from random and all-ones starts, its equivalence and RTL
-       checks, and its crossing check run on 3.0.
+       final netlist with the wide scan model. ``make test-wide-reset-sim``
+       runs the testbench's five reset runs on the 3.0 RTL in the four-state
+       simulator, where every register starts at X, and a copy whose owner
+       flags have no reset must fail (it does, with ``logit_ready`` and
+       ``hvec_ready`` at X after reset). The sign-off's gate simulation from
+       random and all-ones starts, its equivalence and RTL checks, and its
+       crossing check run on 3.0.
    * - ``make macro-clocks RUN=g1100_wide``
      - On the final layout, each macro's clock pin is driven through its own
        gate, with at most 45 ps of slew at TT, a lead of at least 10 ps at FF,
