@@ -1408,7 +1408,11 @@ finds the macros by query and turns the pin edge of each to the band:
   ``u_half1_sram`` across a 4.32 um channel. Its 523 pin nets cross
   ``u_half1_sram`` on M6, whose 1,312 tracks over the macro leave about
   1,125 free of the supply straps (46% used).
-* A halo of 4.32 um on the band side and 2.16 um above and below, as in 2.2.
+* The channel and the halo on the band side are 4.32 um, as in 2.2. The
+  523 pins take every third M4 track of the edge (0.144 um) and their nets
+  rise to M6 in the channel, whose 90 M5 tracks carry only the short jogs
+  between; on the main run the channel's M4 and M6 tracks are at most 30.5%
+  and 51.7% used (R26). Above and below the macros 2.16 um stay free.
   The band runs from 38.66 to 295.84 um, 13 um wider than in 2.2.
 * A clock row of 30 sites above the channel, clear of the macro grid's 1 um
   halo, holds a tap, ``u_extra_sram``'s clock gate and its clock buffer. The
