@@ -267,4 +267,12 @@ SLVT), the clock report, the stall and broadcast report (stall 147 endpoints,
 their failing cases, the chain wire, the macro clock report with its two
 failing cases, and the branch latency report.
 
-Not run here: the DRC draws with other seeds (see the release run's record).
+DRC draws
+---------
+
+The drc check alone on the R27 layout with ``--seed`` 1, 2 and 3, each with
+its own ``--out`` (``runs/excerpts/r27_drc_seeds_wide.txt``): 0 judged
+markers each, with 40,327, 39,550 and 40,303 markers of the 13 rules that
+stock blocks break too. Each draw covers 76 of the die's 380 windows; their
+overlaps were not counted, and the windows that no draw took were not
+checked.
