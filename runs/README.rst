@@ -589,3 +589,21 @@ the diagnosis and what followed.
      - 0
      - 64,916
      - R27
+   * - release 3.0 attempt 1
+     - on 9ef891a: 1.0, 1.1, 2.0 PASS (release), stopped at the 2.1 GDS on a full disk
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - R28
+   * - R28 release 3.0
+     - on eb2b677: 1.0, 1.1, 2.0, 2.1, 2.2 PASS (release), five DEFs unchanged
+     - as R09, R12, R17, R19, R24
+     - 0
+     - as R09, R12, R17, R19, R24
+     - 0
+     - 0
+     - 65,154 / 65,252 / 66,974 / 66,974 / 65,469
+     - R28
