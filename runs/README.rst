@@ -599,7 +599,8 @@ the diagnosis and what followed.
      - \-
      - R28
    * - R28 release 3.0
-     - on eb2b677: 1.0, 1.1, 2.0, 2.1, 2.2 PASS (release), five DEFs unchanged
+     - on eb2b677: 1.0, 1.1, 2.0, 2.1, 2.2 PASS (release), five DEFs unchanged;
+       3.0 FAIL on the open frozen outline only (29 passed), DEF that of R27
      - as R09, R12, R17, R19, R24
      - 0
      - as R09, R12, R17, R19, R24

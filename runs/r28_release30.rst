@@ -42,9 +42,22 @@ record to 9ef891a).
 Releases 1.0, 1.1, 2.0, 2.1 and 2.2 read SIGNOFF PASS under the release bars,
 each with its record check, and their own checks passed. The five final DEFs
 matched their SHA-256 in ``runs/release_defs.sha256``, those of R09, R12, R17,
-R19 and R24, so the five releases are unchanged. Release 3.0's build and
-sign-off had started at 04:19 and had not finished when this record was
-written.
+R19 and R24, so the five releases are unchanged.
+
+Release 3.0 was then built and signed off under the release bars::
+
+   FAIL  frozen       3 of 4 items passed, 251 s
+           fail outline: 1 changes: core (was 64.206 1.08 307.854 89.64, is 38.664 1.08 337.716 89.64) [open: ...]
+   SIGNOFF FAIL sablefish_g1100_wide (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults
+   project checks passed on build/flow/g1100_wide/final
+
+Every check but the frozen outline passed, the record check among them (17 of
+17 items within 2% of R27), and the own checks of 3.0 passed, the four-state
+reset test among them. Under the release bars the open row of
+``signoff/pending`` is a failure, so ``make signoff`` ended with exit 2 on
+release 3.0 alone. The rebuilt 3.0 final DEF was that of R27 byte for byte
+(SHA-256 066c7efd...). The run took 165 minutes; the lines are in
+``excerpts/r28_release30.txt``.
 
 CI
 --
