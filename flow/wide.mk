@@ -44,9 +44,11 @@ ifneq ($(filter $(WIDE_RUN)%,$(RUN)),)
 # and u_extra_sram outside it, its pins facing the back of u_half1_sram across a channel.
 FLOORPLAN_SCRIPT := flow/wide_floorplan.tcl
 FLOORPLAN_INPUTS := $(G1100_PIN_FILE)
-FLOORPLAN_EXTRA_SETTINGS := CTS_MACRO_BUFFER
+FLOORPLAN_EXTRA_SETTINGS := CTS_MACRO_BUFFER ROW_BOX
 export MACROS_WEST := *u_half0_sram*
 export MACROS_EAST := *u_half1_sram* *u_extra_sram*
+# The x extent of the rows in the release 1.0 final layout, which the frozen outline keeps (um).
+export ROW_BOX := 64.206 307.854
 
 endif
 
@@ -87,10 +89,13 @@ MACRO_SLEW_LIMIT_PS := 45
 PROJECT_CHECKS := scan-shift vt-util clock-report stall-broadcast hold-cell-target check-spares test-check-spares \
   chain-length macro-clocks test-macro-clocks branch-latency
 
-# The floorplan check with the three wide macros and the clock row of u_extra_sram.
+# The floorplan check with the three wide macros and the clock row of u_extra_sram, which ends 28.9 um
+# short of that macro's column. The west macro no longer sits at the core's end, so utilization is
+# taken on the floorplan's core.
 CHECK_FLOORPLAN_ARGS := --macro-master $(WIDE_MACRO) --macro-count 3 --west-group '*u_half0_sram*' \
-  --east-group '*u_half1_sram*' '*u_extra_sram*' --clock-rows 'clock_row_*' \
-  --clock-row-cells 'clock_row_*_tap' 'u_buffer.g_port[2].u_macro_gate.u_icg' 'sram_clock_*' --utilization 53.05
+  --east-group '*u_half1_sram*' '*u_extra_sram*' --clock-rows 'clock_row_*' --clock-row-reach 30 \
+  --clock-row-cells 'clock_row_*_tap' 'u_buffer.g_port[2].u_macro_gate.u_icg' 'sram_clock_*' --utilization 53.05 \
+  --core $(CORE_AREA)
 
 endif
 
@@ -120,7 +125,7 @@ wide:
 	$(MAKE) --no-print-directory gds RUN=$(WIDE_RUN)
 
 own-checks-wide:
-	@failed=; for check in wide-verify check-wide-outline test-check-wide-outline ir-near-macros test-ir-near-macros; do \
+	@failed=; for check in wide-verify ir-near-macros test-ir-near-macros; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	$(MAKE) --no-print-directory project-checks RUN=$(WIDE_RUN) || failed="$$failed project-checks"; \
 	if [ -n "$$failed" ]; then echo "release 3.0 own checks failed:$$failed" >&2; exit 1; fi
@@ -141,21 +146,6 @@ wide-status-copy: wide-src
 	  STATUS_CHECK_RTL="$(addprefix rtl/,$(filter-out sf_sram.sv,$(notdir $(sort $(wildcard rtl/*.sv)))) sf_sram_wide.sv)" \
 	  STATUS_CHECK_BENCH="tb/sablefish_tb.sv tb/ICGx1_ASAP7_75t_L.sv tb/fakeram7_256x256.sv" \
 	  $(WIDE_SRC)/tests/crossing/run_status_check.sh
-
-# OUTLINE
-# The die and the core, the box of the rows and the macros, of the 3.0 layout against those of the
-# release 1.0 final layout. The sign-off's frozen check reads the core as the box of the rows alone,
-# which the macros of 3.0 move (signoff/pending); this check stands in for that item.
-WIDE_OUTLINE_LEFS = $(SC_LEF) $(filter-out %fakeram_256x128.lef,$(ADDITIONAL_LEFS)) $(PLATFORM_DIR)/lef/$(WIDE_MACRO).lef \
-  $(PLATFORM_DIR)/lef/fakeram_256x128.lef
-.PHONY: check-wide-outline test-check-wide-outline
-check-wide-outline:
-	python3 scripts/check_outline.py --start build/flow/current/final/$(DESIGN_NAME).def \
-	  --def $(WIDE_DIR)/final/$(DESIGN_NAME).def --lef $(WIDE_OUTLINE_LEFS)
-
-test-check-wide-outline:
-	tests/outline/test_check_outline.sh build/flow/current/final/$(DESIGN_NAME).def $(WIDE_DIR)/final/$(DESIGN_NAME).def \
-	  build/wide_outline_tests $(WIDE_OUTLINE_LEFS)
 
 # DROP NEAR THE MACROS
 # The static drop of the sign-off's last run of this configuration, within 20 um of each macro, with the

@@ -119,17 +119,22 @@ foreach inst [$block getInsts] {
 
 set macro_buffer [$db findMaster $::env(CTS_MACRO_BUFFER)]
 
-# The clock row that the floorplan left above the channel next to the pin: its y, east end and
+# The clock row that the floorplan left above the inner macro, nearest the pin: its y, east end and
 # orientation.
 proc clock_row {pin_x pin_y} {
+  set found {}
   foreach row [[ord::get_db_block] getRows] {
     if {![string match clock_row_* [$row getName]]} continue
     set box [$row getBBox]
-    if {abs([$box xMax] - $pin_x) + abs([$box yMin] - $pin_y) < 10000} {
-      return [list [$box yMin] [$box xMax] [$row getOrient]]
+    set distance [expr {abs([$box xMax] - $pin_x) + abs([$box yMin] - $pin_y)}]
+    if {$found eq "" || $distance < [lindex $found 0]} {
+      set found [list $distance [$box yMin] [$box xMax] [$row getOrient]]
     }
   }
-  error "no clock row within 10 um of the clock pin at $pin_x $pin_y"
+  if {$found eq ""} {
+    error "no clock row for the clock pin at $pin_x $pin_y"
+  }
+  return [lrange $found 1 end]
 }
 set sram_report [open $::env(REPORTS_DIR)/sram_clocks.txt w]
 set index 0
@@ -173,7 +178,7 @@ foreach entry $macro_gates {
     $gate setPlacementStatus PLACED
   } else {
     # The pin faces the back of another macro, some 40 um from the band, so the buffer and the gate
-    # stand in the clock row above the channel, fixed there.
+    # stand in the clock row above the inner macro, fixed there.
     lassign [clock_row $pin_x $pin_y] row_y row_x row_orient
     set buffer_x [expr {$row_x - [$macro_buffer getWidth]}]
     foreach {inst x} [list $buffer $buffer_x $gate [expr {$buffer_x - [[$gate getMaster] getWidth]}]] {

@@ -71,11 +71,34 @@ proc pin_edge {master} {
   error "[$master getName]: $pins signal pins, $west on the west edge and $east on the east edge"
 }
 
+# ROWS OF RELEASE 1.0
+# The frozen outline holds the box of the rows, so every row is cut to the release 1.0 ends
+# (ROW_BOX, um) and the west macros stand against the west end, their halo outside it.
+lassign $::env(ROW_BOX) rows_llx rows_urx
+set rows_llx_dbu [expr {round($rows_llx * $dbu)}]
+set rows_urx_dbu [expr {round($rows_urx * $dbu)}]
+foreach row [$block getRows] {
+  set row_site [$row getSite]
+  set pitch [$row_site getWidth]
+  lassign [$row getOrigin] origin_x origin_y
+  if {($rows_llx_dbu - $origin_x) % $pitch || ($rows_urx_dbu - $origin_x) % $pitch} {
+    error "ROW_BOX $::env(ROW_BOX) is off the site grid of row [$row getName]"
+  }
+  set name [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $row_site $rows_llx_dbu $origin_y $orient HORIZONTAL \
+    [expr {($rows_urx_dbu - $rows_llx_dbu) / $pitch}] $pitch
+}
+
 set margin $::env(MACRO_MARGIN)
 set halo $::env(MACRO_HALO)
 set channel $::env(MACRO_CHANNEL)
 set macro_y [expr {$core_lly + $margin}]
-set x $core_llx
+set x [expr {$rows_llx - $halo + $channel}]
+foreach pattern $::env(MACROS_WEST) {
+  set x [expr {$x - [[[find_macro $macros $pattern] getMaster] getWidth] / double($dbu) - $channel}]
+}
 foreach pattern $::env(MACROS_WEST) {
   set inst [find_macro $macros $pattern]
   set master [$inst getMaster]
@@ -142,8 +165,10 @@ tapcell -distance $::env(TAPCELL_DISTANCE) \
 
 # CLOCK ROWS
 # The clock pin of an outer east macro faces the back of the inner one, some 40 um from the band. A
-# short row above the channel, clear of the macro grid's 1 um halo, holds a tap, the macro's clock
-# gate and its clock buffer next to the pin.
+# row above the inner macro, clear of the macro grid's 1 um halo, holds a tap, the macro's clock gate
+# and its clock buffer at its east end. It ends at the rows' east end, about 30 um short of the pin,
+# so that the box of the rows stays that of release 1.0, and it continues the band's row at its
+# height, whose rails are the only supply that reaches it there.
 set tap_master [$db findMaster $::env(TAP_CELL_NAME)]
 set buffer_master [$db findMaster $::env(CTS_MACRO_BUFFER)]
 set holes {}
@@ -168,22 +193,29 @@ foreach pattern [lrange $::env(MACROS_EAST) 1 end] {
   set width [expr {[$tap_master getWidth] + [[$gate getMaster] getWidth] + [$buffer_master getWidth]}]
   set sites [expr {($width + $pitch - 1) / $pitch}]
   lassign [$band_row getOrigin] origin_x row_y
-  set row_x [expr {$origin_x + (($pin_x - $sites * $pitch - $origin_x) / $pitch) * $pitch}]
+  set row_x [[$band_row getBBox] xMax]
+  set row_end [expr {$origin_x + ((min($pin_x, $rows_urx_dbu) - $origin_x) / $pitch) * $pitch}]
+  set cell_x [expr {$row_end - $sites * $pitch}]
+  if {$cell_x < $row_x} {
+    error "no room for the clock row of [$inst getName] between the band and the rows' east end"
+  }
   set name clock_row_[lindex [split [$inst getName] .] 1]
-  odb::dbRow_create $block $name $row_site $row_x $row_y [$band_row getOrient] HORIZONTAL $sites $pitch
+  odb::dbRow_create $block $name $row_site $row_x $row_y [$band_row getOrient] HORIZONTAL \
+    [expr {($row_end - $row_x) / $pitch}] $pitch
   set tap [odb::dbInst_create $block $tap_master ${name}_tap]
   $tap setOrient [$band_row getOrient]
-  $tap setLocation $row_x $row_y
+  $tap setLocation $cell_x $row_y
   $tap setPlacementStatus FIRM
   $gate setOrient [$band_row getOrient]
-  $gate setLocation [expr {$row_x + [$tap_master getWidth]}] $row_y
+  $gate setLocation [expr {$cell_x + [$tap_master getWidth]}] $row_y
   $gate setPlacementStatus FIRM
   # The buffer's sites stay blocked until the tree step places the buffer, or placement fills them.
   set open_sites [expr {([$tap_master getWidth] + [[$gate getMaster] getWidth] + $pitch - 1) / $pitch}]
-  lappend holes [list $row_x $row_y [expr {$row_x + $open_sites * $pitch}] [expr {$row_y + [$row_site getHeight]}]]
-  puts [format "CLOCK ROW %s: %d sites at %.3f %.3f for %s, %.1f um from its clk pin" $name $sites \
-    [expr {$row_x / double($dbu)}] [expr {$row_y / double($dbu)}] [$gate getName] \
-    [expr {(abs($pin_x - $row_x - $sites * $pitch) + abs($row_y - $pin_y)) / double($dbu)}]]
+  lappend holes [list $cell_x $row_y [expr {$cell_x + $open_sites * $pitch}] [expr {$row_y + [$row_site getHeight]}]]
+  puts [format "CLOCK ROW %s: %.3f to %.3f at %.3f, %s at %.3f, %.1f um from its clk pin" $name \
+    [expr {$row_x / double($dbu)}] [expr {$row_end / double($dbu)}] [expr {$row_y / double($dbu)}] \
+    [$gate getName] [expr {$cell_x / double($dbu)}] \
+    [expr {(abs($pin_x - $row_end) + abs($row_y - $pin_y)) / double($dbu)}]]
 }
 
 # KEEP-OUTS
@@ -199,6 +231,15 @@ foreach hole $holes {
   set east [list $band_urx $hole_ury $core_urx $core_ury]
 }
 create_blockage -region $east
+
+set row_ends [lmap row [$block getRows] {list [[$row getBBox] xMin] [[$row getBBox] xMax]}]
+set row_llx [tcl::mathfunc::min {*}[lmap ends $row_ends {lindex $ends 0}]]
+set row_urx [tcl::mathfunc::max {*}[lmap ends $row_ends {lindex $ends 1}]]
+if {$row_llx != $rows_llx_dbu || $row_urx != $rows_urx_dbu} {
+  error [format "rows run from %.3f to %.3f um, not from %.3f to %.3f" \
+    [expr {$row_llx / double($dbu)}] [expr {$row_urx / double($dbu)}] $rows_llx $rows_urx]
+}
+puts [format "ROWS %d from %.3f to %.3f um" [llength $row_ends] $rows_llx $rows_urx]
 
 # POWER GRID
 source [file join [file dirname [info script]] pdn.tcl]

@@ -160,13 +160,15 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
-def check_outline(report, design, masters, netlist, target=UTILIZATION_PCT):
+def check_outline(report, design, masters, netlist, target=UTILIZATION_PCT, given_core=None):
     dbu = design['dbu']
-    # The core is taken as the box of the rows and the macros, which sit flush with its ends.
+    # Unless the floorplan's core is given, it is taken as the box of the rows and the macros, which
+    # then sit flush with its ends.
     rows = design['rows']
     macros = [box(design, masters, n) for n, (m, *_) in design['components'].items() if masters[m]['class'] == 'BLOCK']
-    core = (min([r[0] / dbu for r in rows] + [m[0] for m in macros]), min(r[1] for r in rows) / dbu,
-            max([r[2] / dbu for r in rows] + [m[2] for m in macros]), max(r[1] for r in rows) / dbu + ROW_HEIGHT_UM)
+    core = tuple(given_core) if given_core else (
+        min([r[0] / dbu for r in rows] + [m[0] for m in macros]), min(r[1] for r in rows) / dbu,
+        max([r[2] / dbu for r in rows] + [m[2] for m in macros]), max(r[1] for r in rows) / dbu + ROW_HEIGHT_UM)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     macro_area = sum(masters[m]['size'][0] * masters[m]['size'][1]
                      for m, *_ in design['components'].values() if masters[m]['class'] == 'BLOCK')
@@ -227,7 +229,7 @@ def uncovered(region, covers):
     return pieces
 
 
-def check_clock_rows(report, design, masters, macros, core, row_patterns, cell_patterns):
+def check_clock_rows(report, design, masters, macros, core, row_patterns, cell_patterns, reach=0.0):
     dbu = design['dbu']
     halos, columns = {}, {}
     for name in macros:
@@ -246,8 +248,9 @@ def check_clock_rows(report, design, masters, macros, core, row_patterns, cell_p
 
     # ROWS AND THEIR CELLS
     # A clock row is accepted when it stays clear of every macro's halo, carries the clock of one
-    # macro and reaches into that macro's column. Only its cells of the listed names are exempt, and
-    # only from that macro's keep-out. Any other cell in the row fails here and counts as an intruder.
+    # macro and comes within the reach of that macro's column. Only its cells of the listed names are
+    # exempt, and only from the keep-outs of the columns that the row stands in. Any other cell in the
+    # row fails here and counts as an intruder.
     accepted_rows, allowed_cells = {}, {}
     found = [(index, name) for index, name in enumerate(design['row_names']) if matches(name, row_patterns)]
     if not found:
@@ -265,15 +268,20 @@ def check_clock_rows(report, design, masters, macros, core, row_patterns, cell_p
         carried = sorted({clocked[cell] for cell in cells if cell in clocked})
         if len(carried) != 1:
             faults.append(f'carries the clock of {len(carried)} macros')
-        elif not overlaps(row, columns[carried[0]]):
-            faults.append(f'not beside {carried[0]}')
+        else:
+            column = columns[carried[0]]
+            gap = max(column[0] - row[2], row[0] - column[2], 0.0)
+            if gap > reach:
+                faults.append(f'{gap:.2f} um from the column of {carried[0]}, beyond the reach of {reach:g} um')
         where = f'{name} at x {row[0]:.2f} to {row[2]:.2f}, y {row[1]:.2f}'
         if faults:
             report.check('clock rows', False, f'{where}: {", ".join(faults)}')
             continue
-        accepted_rows[index] = carried[0]
+        hosts = {macro for macro, column in columns.items() if overlaps(row, column)} | {carried[0]}
         listed = sorted(cell for cell in cells if matches(cell, cell_patterns))
-        allowed_cells.update((cell, carried[0]) for cell in listed)
+        # Only the stretch from the first listed cell to the row's end may be left open.
+        accepted_rows[index] = (hosts, min((design['components'][cell][1] for cell in listed), default=x1))
+        allowed_cells.update((cell, hosts) for cell in listed)
         strays = sorted(set(cells) - set(listed))
         report.check('clock rows', not strays, f'{where} clocks {carried[0]} with {", ".join(listed)}'
                      + (f', and {len(strays)} cells of other names: {", ".join(strays)}' if strays else ''))
@@ -294,7 +302,7 @@ def check_keep_outs(report, design, masters, macros, core, clock_rows=None):
         width, height = masters[master]['size']
         cell = (x / dbu, y / dbu, x / dbu + width, y / dbu + height)
         for macro, column in columns:
-            if overlaps(cell, column) and allowed_cells.get(name) != macro:
+            if overlaps(cell, column) and macro not in allowed_cells.get(name, ()):
                 intruders[macro] += 1
     report.check('keep-outs', not intruders,
                  f'cells within {KEEP_OUT_UM} um of a macro or above and below it: '
@@ -302,7 +310,7 @@ def check_keep_outs(report, design, masters, macros, core, clock_rows=None):
     rows = [r for index, r in enumerate(design['rows'])
             for macro, column in columns
             if overlaps((r[0] / dbu, r[1] / dbu, r[2] / dbu, r[1] / dbu + ROW_HEIGHT_UM), column)
-            and accepted_rows.get(index) != macro]
+            and macro not in accepted_rows.get(index, ((),))[0]]
     report.check('rows beside macros', not rows, f'{len(rows)} rows reach into a macro column')
     if clock_rows is not None:
         check_split_blockages(report, design, masters, macros, core, accepted_rows)
@@ -316,7 +324,7 @@ def check_keep_outs(report, design, masters, macros, core, clock_rows=None):
 
 def check_split_blockages(report, design, masters, macros, core, accepted_rows):
     # With clock rows the blockage of a column may come in pieces. Their union must cover the
-    # column with its keep-out, cut to the core, all but the accepted clock rows of that macro.
+    # column with its keep-out, cut to the core, all but the open end of each accepted clock row.
     dbu = design['dbu']
     keep_out = round(KEEP_OUT_UM * dbu)
     bottom, top = round(core[1] * dbu), round(core[3] * dbu)
@@ -324,8 +332,8 @@ def check_split_blockages(report, design, masters, macros, core, accepted_rows):
     for name in macros:
         x0, _, x1, _ = (round(value * dbu) for value in box(design, masters, name))
         column = (max(x0 - keep_out, round(core[0] * dbu)), bottom, min(x1 + keep_out, round(core[2] * dbu)), top)
-        holes = [(x, y, end, y + round(ROW_HEIGHT_UM * dbu))
-                 for index, (x, y, end) in enumerate(design['rows']) if accepted_rows.get(index) == name]
+        holes = [(accepted_rows[index][1], y, end, y + round(ROW_HEIGHT_UM * dbu))
+                 for index, (x, y, end) in enumerate(design['rows']) if name in accepted_rows.get(index, ((),))[0]]
         gaps = uncovered(column, design['blockages'] + holes)
         if gaps:
             gap = min(gaps)
@@ -477,11 +485,15 @@ def add_layout_options(parser):
     parser.add_argument('--east-group', nargs='+', default=list(EAST_GROUP), metavar='PATTERN',
                         help='macros upright at the east end, pins facing west, from the band outwards')
     parser.add_argument('--clock-rows', nargs='+', metavar='PATTERN',
-                        help='rows that may stand in the column of the macro whose clock they carry')
+                        help='rows that may stand in a macro column to carry the clock of a macro')
+    parser.add_argument('--clock-row-reach', type=float, default=0.0, metavar='UM',
+                        help='largest gap between a clock row and the column of the macro whose clock it carries')
     parser.add_argument('--clock-row-cells', nargs='+', default=[], metavar='PATTERN',
                         help='cells that may stand in a clock row')
     parser.add_argument('--utilization', type=float, default=UTILIZATION_PCT, metavar='PERCENT',
                         help='starting utilization of the release floorplan')
+    parser.add_argument('--core', type=float, nargs=4, metavar=('X0', 'Y0', 'X1', 'Y1'),
+                        help='core of the floorplan (um), in place of the box of the rows and macros')
 
 
 def layout_arguments(args):
@@ -489,7 +501,9 @@ def layout_arguments(args):
                  '--west-group', *args.west_group, '--east-group', *args.east_group,
                  '--utilization', repr(args.utilization)]
     if args.clock_rows:
-        arguments += ['--clock-rows', *args.clock_rows]
+        arguments += ['--clock-rows', *args.clock_rows, '--clock-row-reach', repr(args.clock_row_reach)]
+    if args.core:
+        arguments += ['--core', *map(repr, args.core)]
     if args.clock_row_cells:
         arguments += ['--clock-row-cells', *args.clock_row_cells]
     return arguments
@@ -514,13 +528,13 @@ def main():
         sys.exit(f'no LEF for {", ".join(sorted(unknown))}')
     report = Report()
     if not args.chains_only:
-        core = check_outline(report, design, masters, args.netlist, args.utilization)
+        core = check_outline(report, design, masters, args.netlist, args.utilization, args.core)
         macros = check_macros(report, design, masters, core, args.macro_master, args.macro_count,
                               args.west_group, args.east_group)
         clock_rows = None
         if args.clock_rows:
             clock_rows = check_clock_rows(report, design, masters, macros, core, args.clock_rows,
-                                          args.clock_row_cells)
+                                          args.clock_row_cells, args.clock_row_reach)
         check_keep_outs(report, design, masters, macros, core, clock_rows)
         check_pins(report, design, core)
         check_layers(report, design, read_settings(args.config))

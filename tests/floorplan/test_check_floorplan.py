@@ -66,21 +66,22 @@ def clock_row_cases(args, text, good_output):
     named = [line for line in output.splitlines() if line.startswith('FAIL clock rows') and stray in line]
     results.append(('cell of another name in the clock row fails the check and is named', status == 1 and len(named) == 1))
 
-    # CLOCK ROW MOVED BESIDE THE INNER MACRO
-    # The row and its cells move west until the row starts at the east edge of the nearest macro, on
-    # whole sites.
+    # CLOCK ROW MOVED OUT OF REACH
+    # The row and its cells move west on whole sites until the row ends 5 um beyond the reach from the
+    # column of the outermost east macro, whose clock it carries.
+    dbu = design['dbu']
     step = int(re.search(rf'^ROW {re.escape(row_name)} .* STEP (\d+) ', text, re.M).group(1))
-    edges = [round(check.box(design, masters, name)[2] * design['dbu']) for name, (master, *_) in
-             design['components'].items() if master == args.macro_master]
-    edge = max((edge for edge in edges if edge <= x0), default=None)
-    if edge is None:
-        sys.exit(f'the layout has no macro west of {row_name}')
-    shift = (x0 - edge) // step * step
+    outer = next((name for name in design['components'] if check.matches(name, [args.east_group[-1]])), None)
+    if outer is None:
+        sys.exit(f'the layout has no macro {args.east_group[-1]}')
+    column_x0 = round((check.box(design, masters, outer)[0] - check.KEEP_OUT_UM) * dbu)
+    limit_x1 = column_x0 - round((args.clock_row_reach + 5) * dbu)
+    shift = max(0, x1 - limit_x1 + step - 1) // step * step
     moved = text.replace(row_line.group(0), row_line.group(0).replace(f' {x0} {y0} ', f' {x0 - shift} {y0} ', 1), 1)
     moved = move_components(moved, {name: (x - shift, y, None) for name, (x, y, _) in in_row.items()})
     status, output = run(write(args, 'clock_row_moved.def', moved), args)
-    beside = [line for line in output.splitlines() if line.startswith('FAIL clock rows') and 'not beside' in line]
-    results.append(('clock row beside the inner macro fails the check', status == 1 and len(beside) == 1))
+    beyond = [line for line in output.splitlines() if line.startswith('FAIL clock rows') and 'beyond the reach' in line]
+    results.append(('clock row moved beyond its reach fails the check', status == 1 and len(beyond) == 1))
 
     # BLOCKAGE PIECE NEXT TO THE CLOCK ROW DROPPED
     # Until the tree step the piece also covers the row's last sites, kept for the clock buffer.
