@@ -60,7 +60,7 @@ ifneq ($(filter $(WIDE_RUN)%,$(RUN)),)
 CTS_SCRIPT := flow/wide_cts.tcl
 CTS_INPUTS := flow/lp_gates.tcl flow/lp_scan_restitch.tcl scripts/scan_order.py flow/lp_hold_causes.tcl
 CTS_EXTRA_SETTINGS := MACRO_HALO CTS_MACRO_LEAD_AIM CTS_MACRO_ROUNDS CTS_GATE_SPAN CTS_GATE_MIN_SINKS SCAN_SLACK_UM SCAN_WEIGHT SCAN_NEED_PS SCAN_DERATE \
-  HOLD_CAUSE_SAMPLE CTS_BRANCH_TOLERANCE CTS_BRANCH_SAMPLE CTS_BRANCH_DELAY_CELL
+  HOLD_CAUSE_SAMPLE CTS_BRANCH_TOLERANCE CTS_BRANCH_SAMPLE CTS_BRANCH_DELAY_CELL CTS_CLUSTER_DIAMETER
 export CTS_MACRO_LEVELS = 4
 export CTS_MACRO_LEAD = 10
 export CTS_MACRO_LEAD_AIM = 45
@@ -72,6 +72,10 @@ export SCAN_WEIGHT = 3
 export SCAN_NEED_PS = 2
 export SCAN_DERATE = 0.05
 export HOLD_CAUSE_SAMPLE = 600
+# Register clusters up to 60 um across. In the release 1.0 rows the tree builder's own bound gave 1,133
+# small leaf clusters and 30 ps more insertion delay, and the 5% derate on the longer unshared clock
+# paths cost some 1,300 hold cells more than this bound (run R29).
+export CTS_CLUSTER_DIAMETER = 60
 # Register branches: the difference allowed between a branch's mean clock arrival and that of all
 # registers at FF (ps), the registers sampled for each mean, and the buffer that delays an early one.
 export CTS_BRANCH_TOLERANCE ?= 5

@@ -80,7 +80,8 @@ source [file join [file dirname [info script]] lp_gates.tcl]
 detailed_placement
 
 # TREE
-clock_tree_synthesis {*}$::env(CTS_ARGS) -root_buf $::env(CTS_ROOT_BUFFER)
+clock_tree_synthesis {*}$::env(CTS_ARGS) -root_buf $::env(CTS_ROOT_BUFFER) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
 
 # MACRO TAPS
 # Each gate is fed from the net CTS_MACRO_LEVELS buffers above the ungated leaf of the register tree
