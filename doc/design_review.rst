@@ -541,7 +541,7 @@ runs are the plusargs of the testbench (``+test=NAME``) and the records in
        its own, so that only ``u_half0_sram``'s read bits cross the band.
      - R26: power of two floorplans on the final layout (50.93 and
        49.77 mW); R27: 49.81 mW by group and per macro against 2.2's
-       54.80 mW (R24).
+       54.80 mW (R24); R29, the release layout: 49.46 mW.
    * - W2
      - About 512 read and write nets cross the middle of the band, where the
        sorter, the FIFOs and the sampler's key buffer sit and the grade had no
@@ -559,7 +559,10 @@ runs are the plusargs of the testbench (``+test=NAME``) and the records in
        about 42 um from the nearest row, which gives about 49 ps of clock
        slew at TT from a buffer in the band.
      - medium
-     - A short clock row above the channel holds the macro's gate and clock
-       buffer next to the pin, and the 45 ps target stays.
-     - R27: ``make macro-clocks`` 28.8 ps at TT on ``u_extra_sram`` (30.0 and
-       31.6 ps on the others), 42.9 to 45.9 ps at SS.
+     - A clock row above ``u_half1_sram`` holds the macro's gate and clock
+       buffer, and the 45 ps target stays. R27 put the row next to the pin;
+       since the rows must keep release 1.0's box, it now ends at the rows'
+       east end, 31.2 um from the pin, fed by the band row's rails.
+     - R27: ``make macro-clocks`` 28.8 ps at TT on ``u_extra_sram`` with the
+       row at the pin. R29: 41.8 ps at TT on ``u_extra_sram`` (30.1 and
+       31.5 ps on the others), 44.3 to 56.0 ps at SS.

@@ -30,7 +30,7 @@ Release 3.0
 Release 3.0 (``sablefish_g1100_wide``) has the function of release 2.2, with
 the same cycles, and holds the factor buffer and the extra rows in three
 ``fakeram7_256x256`` instead of six ``fakeram_256x128`` (plan, Memory
-derivative). Its figures come from the whole sign-off R27 of its final
+derivative). Its figures come from the whole sign-off R29 of its final
 layout and from the views that ``make handoff`` builds from it.
 
 For software nothing changes: ports, registers, ``ID`` (0x5346_0360), timing
@@ -40,28 +40,27 @@ testbench's cases (33,189 cycles a token).
 For the chip:
 
 * Three macros a block, 24 on the chip instead of 48, each 33.25 x 84 um:
-  ``u_buffer.u_half0_sram.u_macro`` at the west end, ``u_half1_sram`` and
-  ``u_extra_sram`` at the east end. The GDS holds them as empty cells, which
+  ``u_buffer.u_half0_sram.u_macro`` at the west end (x 26.64 to 59.89 um),
+  ``u_half1_sram`` and ``u_extra_sram`` at the east end. The GDS holds them as empty cells, which
   the top fills with the macro's layout, as before. Test and repair of the
   macros follow the wide macro's own rules; one word of 256 bits holds what a
   pair of 256 x 128 words held.
-* Outline, ports, pins, pin order and the supply pins on M8 and M9 are those
-  of release 1.0, so the block drops into the same slot. The rows inside the
-  core moved with the macros, which the sign-off's frozen check counts as a
-  change of the core (open row in ``signoff/pending``); the core of rows and
-  macros is that of 1.0 (``make check-wide-outline``).
-* Power on the workload is 49.81 mW a block against 54.80 mW in 2.2, so the
-  eight instances draw about 398.5 mW against 438.4 mW. By their Liberty the
-  macros of one block draw 4.45 mW (``u_half0_sram``), 3.03 mW
+* Outline, the box of the rows, ports, pins, pin order and the supply pins on
+  M8 and M9 are those of release 1.0 (frozen check), so the block drops into
+  the same slot.
+* Power on the workload is 49.46 mW a block against 54.80 mW in 2.2, so the
+  eight instances draw about 395.7 mW against 438.4 mW. By their Liberty the
+  macros of one block draw 4.33 mW (``u_half0_sram``), 3.03 mW
   (``u_half1_sram``) and 0.16 mW (``u_extra_sram``), against 3.06 to 3.12 mW
   for each factor macro and 0.16 mW for each extra macro in 2.2. The limits
   allow 6.6 mW of access a wide macro in the drop analysis. All macro figures
   are estimates on a typical-only view.
-* Timing inside the block: +51.9 ps setup at SS and +6.8 ps hold at FF, so
-  the 6 ps for flat timing are kept. The port-register skew is 6.5 ps at SS.
-* IR drop reads 1.97% on VDD and 1.38% on VSS, against the 3% shared with
-  the chip's grid; within 20 um of a macro it reaches 1.97% beside
-  ``u_half1_sram`` (``make ir-near-macros``).
+* Timing inside the block: +41.1 ps setup at SS and +7.5 ps hold at FF, so
+  the 6 ps for flat timing are kept. The port-register skew is 13.6 ps at SS.
+* IR drop reads 2.29% on VDD and 1.34% on VSS, against the 3% shared with
+  the chip's grid; within 20 um of a macro it reaches 2.29% beside
+  ``u_half1_sram``, at the clock buffer of ``u_extra_sram`` (``make
+  ir-near-macros``).
 * The 48 spare groups of the grade are placed again with the same contents
   and rules, at new places: a metal-only change takes them from the 3.0 DEF.
 * Scan: 16 chains, 15 on ``clk`` (1,096 or 1,097 flops) and one on ``pclk``

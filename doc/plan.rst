@@ -1399,10 +1399,15 @@ band (run R26).
 Floorplan
 ~~~~~~~~~
 
-The outline and pins are those of release 1.0. ``flow/wide_floorplan.tcl``
+The outline and pins are those of release 1.0, and so is the box of the
+rows, x 64.206 to 307.854 um, which the frozen outline holds
+(``ROW_BOX``). ``flow/wide_floorplan.tcl`` cuts every row to that box,
 finds the macros by query and turns the pin edge of each to the band:
 
-* ``u_half0_sram`` at the west end, mirrored, pins facing east.
+* ``u_half0_sram`` at the west end, mirrored, pins facing east, placed
+  against the rows' west end with its halo (x 26.64 to 59.89 um), so that
+  its pins stay next to the band. The 25.5 um between it and the die's
+  edge hold no rows and carry only the west port wires.
 * ``u_half1_sram`` at the east end, upright, pins facing west.
 * ``u_extra_sram`` outside it, upright, its pins facing the back of
   ``u_half1_sram`` across a 4.32 um channel. Its 523 pin nets cross
@@ -1413,11 +1418,12 @@ finds the macros by query and turns the pin edge of each to the band:
   rise to M6 in the channel, whose 90 M5 tracks carry only the short jogs
   between; on the main run the channel's M4 and M6 tracks are at most 30.5%
   and 51.7% used (R26). Above and below the macros 2.16 um stay free.
-  The band runs from 38.66 to 295.84 um, 13 um wider than in 2.2.
-* A clock row of 30 sites above the channel, clear of the macro grid's 1 um
-  halo, holds a tap, ``u_extra_sram``'s clock gate and its clock buffer. The
-  pin lies about 42 um from the band, where a buffer would give about 49 ps
-  of slew at TT against the 45 ps target (review row W3).
+  The band runs from 64.21 to 295.84 um, 12 um narrower than in 2.2.
+* A clock row above ``u_half1_sram``, clear of the macro grid's 1 um halo,
+  continues the band's top row from 295.81 um to the rows' east end at
+  307.854 um, whose rails are its only supply there. Its east end holds a
+  tap, ``u_extra_sram``'s clock gate and its clock buffer, 31.2 um from the
+  pin (review row W3). The rest of the row stays blocked.
 * Bus rows: 24 rows at the south and at the north edge of x 90 to 250 um are
   kept free while the logic is placed and then fenced for the write and read
   buses' buffers (review row W2).
@@ -1433,13 +1439,12 @@ free``, run R26). The outer macro's clock row and the bus rows are as above
 in every case.
 
 Note that the sign-off's frozen check reads the outline as the die and the
-core, and takes the core as the box of the rows. Release 1.0's rows run from
-64.206 to 307.854 um, where its macro groups' keep-outs cut them. With two wide
-macros and their channel at the east end, the east keep-out needs 75.1 um
-against the 63.1 um that release 1.0 left, so no floorplan of the plan keeps
-that box. The die, the core of rows and macros, the ports, pins and pin order
-are those of release 1.0 (``make check-wide-outline``), and the frozen
-outline item stays open in ``signoff/pending``.
+core, and takes the core as the box of the rows. The floorplans of R26 and
+R27 put ``u_half0_sram`` at the die's west edge, with rows from 38.664 um and
+the clock row next to the pin up to 337.716 um, which that check counts as a
+changed core. The release keeps release 1.0's box instead (R29): the rows
+lose the 25.5 um west of 64.206 um, and the clock row ends 29 um short of
+the pin.
 
 Clock tree
 ~~~~~~~~~~
@@ -1449,9 +1454,16 @@ gate is fed from the net four levels above the ungated leaf nearest to its
 macro's clock pin, with the macro's ``BUFx6f`` beside the pin (in the clock
 row for ``u_extra_sram``), and the stage fails if a macro leads its input
 registers by under 10 ps at FF after the last move. Four levels reach the
-trunk in this tree, so the macros lead by 78 to 123 ps on the final layout
-(R27), which costs the input paths setup slack that they have (at least
-+297.8 ps at the macro pins at SS).
+trunk in this tree, so the macros lead by 52.8 to 83.0 ps on the final
+layout (R29), which costs the input paths setup slack that they have (at
+least +322.1 ps at the macro pins at SS).
+
+The tree builder clusters registers up to 60 um across
+(``CTS_CLUSTER_DIAMETER``). With its own bound it gave the release 1.0 rows
+1,133 small leaf clusters, 30 ps more insertion delay and longer clock paths
+below the point where two registers' paths part, and the 5% derate on those
+paths raised the hold need of short register paths enough to cost 4,629
+hold cells (R29). The bound of 60 um gave 850 leaves and 2,910 hold cells.
 
 The register branches are brought to one insertion delay after the tree.
 Each branch, a register gate or an ungated leaf buffer, is compared with
@@ -1459,7 +1471,10 @@ the mean clock arrival of all registers at FF, weighted by their number, on
 a sample of 24 of its registers. A branch more than 5 ps late moves its gate
 one level up (never onto the trunk), one as early gets a ``BUFx2`` ahead of
 it, and the change is undone if it leaves the branch further off. ``make
-branch-latency`` reports every branch on the final layout.
+branch-latency`` reports every branch on the final layout. On R29 the step
+delayed 98 early branches at the tree, but after hold repair and routing
+106 of 219 branches lie more than 5 ps from the mean of all registers, and
+the worst 12.2 ps.
 
 Power grid and drop
 ~~~~~~~~~~~~~~~~~~~
@@ -1491,7 +1506,7 @@ SS and FF, and chain wire within 10% of 2.2's 37,915.5 um.
 Hold cells by class
 ~~~~~~~~~~~~~~~~~~~
 
-From ``make hold-cells`` on the final layouts (R24 for 2.2, R27 for 3.0):
+From ``make hold-cells`` on the final layouts (R24 for 2.2, R29 for 3.0):
 
 .. list-table::
    :header-rows: 1
@@ -1503,26 +1518,27 @@ From ``make hold-cells`` on the final layouts (R24 for 2.2, R27 for 3.0):
      - Change
    * - Scan inputs
      - 368 (323)
-     - 291 (261)
+     - 276 (249)
      - not traced
    * - SRAM pins
      - 57 (57)
      - 0 (0)
-     - the macros lead by 78 to 123 ps
+     - the macros lead by 52.8 to 83.0 ps
    * - Ports
      - 891 (428)
-     - 1,103 (456)
-     - the budgets' minimum delay of 0 as in 2.2; the rise was not traced
+     - 908 (444)
+     - the budgets' minimum delay of 0 as in 2.2
    * - Register to register
      - 2,401 (1,934)
-     - 2,107 (1,767)
-     - the branches lie closer to one insertion delay (worst mean 6.5 ps
-       against 11.7 ps); not traced further
+     - 1,725 (1,464)
+     - a tree of 850 leaves with 355 to 367 ps of insertion delay by the
+       tree builder's report, against 1,133 leaves and 386 to 396 ps with
+       its own bound (R29)
    * - Reset synchronizer
      - 1 (1)
      - 1 (1)
      -
    * - Total
      - 3,718
-     - 3,502
+     - 2,910
      -

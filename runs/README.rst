@@ -608,3 +608,93 @@ the diagnosis and what followed.
      - 0
      - 65,154 / 65,252 / 66,974 / 66,974 / 65,469
      - R28
+   * - R29a rows
+     - floorplan in the release 1.0 rows; first clock row cut off from VDD (PSM-0069)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - R29
+   * - R29a rows
+     - GDS; frozen alone PASS; 4,629 hold cells (target 4,000); whole sign-off stopped after 16 checks
+     - +39.6
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 66,415
+     - R29
+   * - wide t1
+     - global route, branch balance off
+     - +19.2
+     - 0
+     - +8.0
+     - 0
+     - \-
+     - 65,940
+     - R29
+   * - wide t2
+     - global route, clusters of at most 24 sinks
+     - +28.7
+     - 0
+     - +7.3
+     - 0
+     - \-
+     - 64,568
+     - R29
+   * - wide t3
+     - global route, clusters at most 60 um across
+     - +30.0
+     - 0
+     - +7.4
+     - 0
+     - \-
+     - 64,543
+     - R29
+   * - wide t4
+     - global route, two trunk stages
+     - +26.6
+     - 0
+     - +7.9
+     - 0
+     - \-
+     - 66,355
+     - R29
+   * - wide t5
+     - global route, clusters at most 80 um across
+     - +21.1
+     - 0
+     - +7.4
+     - 0
+     - \-
+     - 64,915
+     - R29
+   * - wide t6
+     - global route, at most 60 um and 24 sinks
+     - +25.9
+     - 0
+     - +7.9
+     - 0
+     - \-
+     - 65,543
+     - R29
+   * - wide t7
+     - global route, clusters at most 45 um across
+     - +24.8
+     - 0
+     - +7.9
+     - 0
+     - \-
+     - 64,595
+     - R29
+   * - R29 wide
+     - GDS; sign-off PASS (29), recorded; 2,910 hold cells
+     - +41.1 (sign-off)
+     - 0
+     - +7.5 (sign-off)
+     - 0
+     - 0
+     - 64,550
+     - R29
