@@ -1474,7 +1474,9 @@ it, and the change is undone if it leaves the branch further off. ``make
 branch-latency`` reports every branch on the final layout. On R29 the step
 delayed 98 early branches at the tree, but after hold repair and routing
 106 of 219 branches lie more than 5 ps from the mean of all registers, and
-the worst 12.2 ps.
+the worst 12.2 ps. The ``BUFx2`` adds about 12 ps, too much for a branch 5
+to 6 ps early, and routing moves branches by up to 6 ps against the step's
+placement estimates.
 
 Power grid and drop
 ~~~~~~~~~~~~~~~~~~~

@@ -238,7 +238,10 @@ setup at SS and +19.1 ps hold at FF; the broadcast report: 4,176 endpoints,
 +45.3 ps and +13.6 ps. Branch latency: the balance step delayed 98 branches
 at the tree, and on the routed layout the worst branch mean lies 12.2 ps
 from that of all registers at FF (R27 6.5 ps, where the step changed
-nothing); 106 of 219 branches lie more than 5 ps off. This was not traced.
+nothing); 106 of 219 branches lie more than 5 ps off. The step's ``BUFx2``
+adds about 12 ps, so a branch 5 to 6 ps early stays as it is, and routing
+moved branches by up to 6 ps against the step's placement estimates: the
+copy of ``u_flight2_gate`` read -6.7 ps at the tree and -12.2 ps routed.
 
 ``make handoff`` rebuilt the 3.0 views from this layout and ``make
 handoff-top`` read them at SS and FF (``runs/excerpts/r29_handoff_top.txt``):
