@@ -30,8 +30,9 @@ Release 3.0
 Release 3.0 (``sablefish_g1100_wide``) has the function of release 2.2, with
 the same cycles, and holds the factor buffer and the extra rows in three
 ``fakeram7_256x256`` instead of six ``fakeram_256x128`` (plan, Memory
-derivative). Its figures come from the whole sign-off R29 of its final
-layout and from the views that ``make handoff`` builds from it.
+derivative). It is released as commit f6be57d (tag ``v3.0``, release run
+R30). Its figures come from the whole sign-off R29 of its final layout and
+from the views that ``make handoff`` builds from it.
 
 For software nothing changes: ports, registers, ``ID`` (0x5346_0360), timing
 budgets and behaviour are those of 2.2, and so is every token of the
