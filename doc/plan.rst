@@ -1454,9 +1454,9 @@ gate is fed from the net four levels above the ungated leaf nearest to its
 macro's clock pin, with the macro's ``BUFx6f`` beside the pin (in the clock
 row for ``u_extra_sram``), and the stage fails if a macro leads its input
 registers by under 10 ps at FF after the last move. Four levels reach the
-trunk in this tree, so the macros lead by 52.8 to 83.0 ps on the final
-layout (R29), which costs the input paths setup slack that they have (at
-least +322.1 ps at the macro pins at SS).
+trunk in this tree, so the macros lead by 73.8 to 112.6 ps on the final
+layout (R31), which costs the input paths setup slack that they have (at
+least +272.0 ps at the macro pins at SS).
 
 The tree builder clusters registers up to 60 um across
 (``CTS_CLUSTER_DIAMETER``). With its own bound it gave the release 1.0 rows
@@ -1465,18 +1465,27 @@ below the point where two registers' paths part, and the 5% derate on those
 paths raised the hold need of short register paths enough to cost 4,629
 hold cells (R29). The bound of 60 um gave 850 leaves and 2,910 hold cells.
 
+The tree builder's bound on all skew is 8 ps for release 3.0, where the
+grade and 2.2 take 15 ps. The builder balances the branches behind the
+register gates against the rest of the tree only within that bound: at 15 ps
+the sorter's and sampler's large branches came out 8 to 9 ps late and many
+small branches 9 to 12 ps early. At 8 ps it built 1,169 leaves, 357.5 to
+368.5 ps of insertion delay and 11.0 ps of tree skew, and the hold cells fell
+to 2,798 (R31). Bounds of 5 and 6 ps gave the same tree.
+
 The register branches are brought to one insertion delay after the tree.
 Each branch, a register gate or an ungated leaf buffer, is compared with
 the mean clock arrival of all registers at FF, weighted by their number, on
 a sample of 24 of its registers. A branch more than 5 ps late moves its gate
 one level up (never onto the trunk), one as early gets a ``BUFx2`` ahead of
 it, and the change is undone if it leaves the branch further off. ``make
-branch-latency`` reports every branch on the final layout. On R29 the step
-delayed 98 early branches at the tree, but after hold repair and routing
-106 of 219 branches lie more than 5 ps from the mean of all registers, and
-the worst 12.2 ps. The ``BUFx2`` adds about 12 ps, too much for a branch 5
-to 6 ps early, and routing moves branches by up to 6 ps against the step's
-placement estimates.
+branch-latency`` reports every branch on the final layout. On the tree of
+8 ps (R31) the step delayed 9 branches, and on the routed layout 8 of 219
+branches lie more than 5 ps from the mean of all registers at FF, the worst
+6.6 ps, with the ungated registers 0.2 ps early. The ``BUFx2`` adds about 12
+ps, too much for a branch 5 to 7 ps off, so those stay. On the tree of 15 ps
+(R29) the step had delayed 98 branches and left 106 over 5 ps, the worst
+12.2 ps.
 
 Power grid and drop
 ~~~~~~~~~~~~~~~~~~~
@@ -1508,7 +1517,7 @@ SS and FF, and chain wire within 10% of 2.2's 37,915.5 um.
 Hold cells by class
 ~~~~~~~~~~~~~~~~~~~
 
-From ``make hold-cells`` on the final layouts (R24 for 2.2, R29 for 3.0):
+From ``make hold-cells`` on the final layouts (R24 for 2.2, R31 for 3.0):
 
 .. list-table::
    :header-rows: 1
@@ -1520,27 +1529,27 @@ From ``make hold-cells`` on the final layouts (R24 for 2.2, R29 for 3.0):
      - Change
    * - Scan inputs
      - 368 (323)
-     - 276 (249)
+     - 291 (265)
      - not traced
    * - SRAM pins
      - 57 (57)
      - 0 (0)
-     - the macros lead by 52.8 to 83.0 ps
+     - the macros lead by 73.8 to 112.6 ps
    * - Ports
      - 891 (428)
-     - 908 (444)
+     - 1,000 (461)
      - the budgets' minimum delay of 0 as in 2.2
    * - Register to register
      - 2,401 (1,934)
-     - 1,725 (1,464)
-     - a tree of 850 leaves with 355 to 367 ps of insertion delay by the
-       tree builder's report, against 1,133 leaves and 386 to 396 ps with
-       its own bound (R29)
+     - 1,507 (1,282)
+     - clusters at most 60 um across and the branches at one insertion
+       delay: 1,725 (1,464) with the 15 ps bound (R29), 3,279 (2,534) with
+       the builder's own cluster bound (R29a)
    * - Reset synchronizer
      - 1 (1)
-     - 1 (1)
+     - 0 (0)
      -
    * - Total
      - 3,718
-     - 2,910
+     - 2,798
      -
