@@ -541,7 +541,7 @@ runs are the plusargs of the testbench (``+test=NAME``) and the records in
        its own, so that only ``u_half0_sram``'s read bits cross the band.
      - R26: power of two floorplans on the final layout (50.93 and
        49.77 mW); R27: 49.81 mW by group and per macro against 2.2's
-       54.80 mW (R24); R29, the release layout: 49.46 mW.
+       54.80 mW (R24); R29: 49.46 mW; R31, the release layout: 49.36 mW.
    * - W2
      - About 512 read and write nets cross the middle of the band, where the
        sorter, the FIFOs and the sampler's key buffer sit and the grade had no
@@ -565,4 +565,5 @@ runs are the plusargs of the testbench (``+test=NAME``) and the records in
        east end, 31.2 um from the pin, fed by the band row's rails.
      - R27: ``make macro-clocks`` 28.8 ps at TT on ``u_extra_sram`` with the
        row at the pin. R29: 41.8 ps at TT on ``u_extra_sram`` (30.1 and
-       31.5 ps on the others), 44.3 to 56.0 ps at SS.
+       31.5 ps on the others), 44.3 to 56.0 ps at SS; R31, the release
+       layout: 41.7 ps (30.0 and 31.6), 44.1 to 56.0 ps at SS.

@@ -707,3 +707,66 @@ the diagnosis and what followed.
      - 0
      - 65,154 / 65,252 / 66,974 / 66,974 / 65,469 / 64,550
      - R30
+   * - wide b0
+     - global route, R29's tree (15 ps skew bound); worst branch 12.1 ps, 2,903 hold cells
+     - +30.0
+     - 0
+     - +7.4
+     - 0
+     - \-
+     - 64,543
+     - R31
+   * - wide b1
+     - global route, skew bound 8 ps; worst branch 6.4 ps, 2,794 hold cells
+     - +26.3
+     - 0
+     - +7.6
+     - 0
+     - \-
+     - 64,133
+     - R31
+   * - wide b2
+     - global route, bound 8 ps, branch step off; worst branch 7.1 ps, 2,651 hold cells
+     - +35.8
+     - 0
+     - +7.3
+     - 0
+     - \-
+     - 63,865
+     - R31
+   * - wide b3, b5
+     - global route, bounds 5 and 6 ps: the tree of b1
+     - +26.3
+     - 0
+     - +7.6
+     - 0
+     - \-
+     - 64,133
+     - R31
+   * - wide b4
+     - global route, bound 5 ps, branch step off: the tree of b2
+     - +35.8
+     - 0
+     - +7.3
+     - 0
+     - \-
+     - 63,865
+     - R31
+   * - wide b1, b2 GDS
+     - GDS; worst branch 6.6 / 7.6 ps routed, 8 / 14 branches over 5 ps, 2,798 / 2,656 hold cells
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0
+     - 64,133 / 63,865
+     - R31
+   * - R31 wide
+     - GDS; sign-off PASS (29), recorded; 2,798 hold cells, worst branch 6.6 ps
+     - +38.1 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - 0
+     - 0
+     - 64,137
+     - R31

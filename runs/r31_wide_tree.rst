@@ -261,3 +261,25 @@ hold at FF; the broadcast report: 4,176 endpoints, +24.9 ps setup at SS (R29
 ``u_half0_sram`` now leads its first input register by 112.6 ps (R29
 52.8): its tap four levels above the nearest leaf sits higher in the deeper
 tree. Its input paths keep +272.0 ps of setup at SS.
+
+Views
+-----
+
+``make handoff`` rebuilt the 3.0 views from this layout and ``make
+handoff-top`` read them at SS and FF (``runs/excerpts/r31_handoff_top.txt``):
+1,096 checks at each corner, every difference between -3.6 and -0.8 ps,
+none optimistic and none over 5 ps; ``make test-handoff-top`` passed its 12
+cases. The 2.2 views were not rebuilt, since the 2.2 layout did not change.
+The routed picture ``doc/sablefish_wide_routed.png`` was drawn again from
+this layout (``make image-routed RUN=g1100_wide``).
+
+DRC draws
+---------
+
+The drc check alone on the R31 layout with ``--seed`` 1, 2 and 3, each with
+its own ``--out``, run side by side (``runs/excerpts/r31_drc_seeds_wide.txt``):
+0 judged markers each, with 41,570, 40,385 and 40,389 markers of the 13
+rules that stock blocks break too. Each draw covers 76 of the die's 380
+windows; their overlaps were not counted, and the windows that no draw took
+were not checked. The whole sign-off's own draw found 39,965 such markers
+and none judged.
