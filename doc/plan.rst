@@ -1463,7 +1463,8 @@ The tree builder clusters registers up to 60 um across
 1,133 small leaf clusters, 30 ps more insertion delay and longer clock paths
 below the point where two registers' paths part, and the 5% derate on those
 paths raised the hold need of short register paths enough to cost 4,629
-hold cells (R29). The bound of 60 um gave 850 leaves and 2,910 hold cells.
+hold cells (R29). The bound of 60 um gave 850 leaves and 2,910 hold cells
+with the grade's 15 ps skew bound.
 
 The tree builder's bound on all skew is 8 ps for release 3.0, where the
 grade and 2.2 take 15 ps. The builder balances the branches behind the

@@ -223,7 +223,12 @@ Hold cells by class: scan inputs 291 on 265 endpoints, SRAM pins 0, ports
 register class fell by 218 cells and the port class rose by 92. SLVT 4.6% of
 cells. The stall report: 142 endpoints, +253.6 ps setup at SS and +19.3 ps
 hold at FF; the broadcast report: 4,176 endpoints, +24.9 ps setup at SS (R29
-+45.3) and +13.4 ps hold at FF. Macro clocks (ps):
++45.3) and +13.4 ps hold at FF. Two of the sorter's three branches, which
+capture the broadcast, were 6.5 and 7.1 ps late at SS on R29 and now lie
+within 2 ps of the mean, so the broadcast paths lost that capture-late
+skew; the worst endpoint moved from ``u_sorter.entry_index_q[27][5]`` to
+``u_sorter.entry_key_q[79][19]``. The rest of the 20.4 ps was not traced.
+Macro clocks (ps):
 
 .. list-table::
    :header-rows: 1
