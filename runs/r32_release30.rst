@@ -35,7 +35,9 @@ the difference was not traced.
 
 CI ran on a clean checkout of 69dcda1 beside the release run
 (``runs/excerpts/r32_ci.txt``): 14 steps in 14 min 4 s with an empty
-``HOME`` and ``CI_JOBS=6``.
+``HOME`` and ``CI_JOBS=6``. After the release records, CI ran again on a
+clean checkout of a977522, which changes documents and run records only,
+alone on the machine with ``CI_JOBS=8``: 14 steps passed in 10 min 41 s.
 
 Release 3.0 is therefore commit 69dcda1 (tag ``v3.0``, moved from
 f6be57d). The first release run of 3.0, R30 on f6be57d, passed too; its
