@@ -15,7 +15,7 @@ wide-src: lp-src
 	@mkdir -p $(WIDE_DIR)
 	$(STAGE) --name wide-src --stamp $(WIDE_DIR)/.stamp-src --log $(WIDE_DIR)/src.log \
 	  --inputs $(WIDE_SOURCES) $(addprefix $(LP_SRC)/,rtl $(LP_SHARED)) \
-	  --outputs $(WIDE_SRC)/rtl/sf_factor_buffer.sv $(WIDE_SRC)/rtl/sf_sram_wide.sv \
+	  --outputs $(WIDE_SRC)/rtl/sf_factor_buffer.sv $(WIDE_SRC)/rtl/sf_sram_wide.sv $(WIDE_SRC)/rtl/sf_config.sv \
 	  -- eco/wide/apply.sh $(LP_SRC) $(WIDE_SRC)
 
 ifneq ($(filter $(WIDE_RUN)%,$(RUN)),)

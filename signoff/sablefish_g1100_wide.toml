@@ -86,13 +86,13 @@ reason = "four-phase request and acknowledge of the configuration and status han
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
-reason = "asynchronous reset pins, each synchronized by two flops of its own clock"
+reason = "asynchronous reset pins, each synchronized by two flops of its own clock; presetn also by two clk flops in u_config, which hold off the core's configuration capture while the pin is low"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.cfg_vocab_beats", "u_apb.cfg_extra_words", "u_apb.cfg_temp", "u_apb.cfg_top_k", "u_apb.cfg_seed", "u_apb.cfg_seed_load"]
 to = ["u_config.staged_vocab_beats", "u_config.staged_extra_words", "u_config.staged_temp", "u_config.staged_top_k", "u_config.staged_seed", "u_config.staged_seed_load"]
-reason = "configuration holding registers, stable while the request is high; the core loads them on the synchronized request edge"
+reason = "configuration holding registers, stable while the request is high; the core loads them on the synchronized request edge, three cycles after its synchronizer"
 
 [[crossing]]
 scheme = "qualified"
