@@ -352,6 +352,23 @@ dict for {key pins} $samples {
 }
 set reference [expr {$weighted / $registers}]
 set delay_master [$db findMaster $::env(CTS_BRANCH_DELAY_CELL)]
+
+# Branches that launch into a macro. Moving one up brings its registers towards the macro's own tap
+# and eats the macro's lead, so such a move is undone where it leaves a macro under the lead aim and
+# below its lead before the move.
+set feeds [dict create]
+foreach entry $macro_gates {
+  set macro [lindex $entry 0]
+  foreach register [input_registers $macro] {
+    set root [branch_root [$block findInst [string range $register 0 [expr {[string last / $register] - 1}]]]]
+    if {$root eq "NULL"} continue
+    set key [$root getName]
+    if {![dict exists $feeds $key] || $macro ni [dict get $feeds $key]} {
+      dict lappend feeds $key $macro
+    }
+  }
+}
+
 set branch_report [open $::env(REPORTS_DIR)/register_branches.txt w]
 puts $branch_report [format "%d registers on %d branches, mean clock arrival %.1f ps at FF" $registers [dict size $means] $reference]
 set delays 0
@@ -371,11 +388,26 @@ dict for {key mean} $means {
       puts $branch_report [format "%s: %+.1f ps, %d registers, stays below the trunk" $key $off [dict get $sizes $key]]
       continue
     }
+    set fed [expr {[dict exists $feeds $key] ? [dict get $feeds $key] : {}}]
+    set leads [lmap macro $fed {macro_lead $macro}]
     $input disconnect
     $input connect $upper
     estimate_parasitics -placement
     set moved [expr {[mean_arrival $pins] - $reference}]
-    if {abs($moved) >= abs($off)} {
+    set cut {}
+    foreach macro $fed before $leads {
+      set after [macro_lead $macro]
+      if {$after < $::env(CTS_MACRO_LEAD_AIM) && $after < $before} {
+        lappend cut [format "%s from %.1f to %.1f ps" [$macro getName] $before $after]
+      }
+    }
+    if {[llength $cut] > 0} {
+      $input disconnect
+      $input connect $net
+      estimate_parasitics -placement
+      puts $branch_report [format "%s: %+.1f ps, %d registers, one level up would cut the lead of %s, stays" \
+        $key $off [dict get $sizes $key] [join $cut ", "]]
+    } elseif {abs($moved) >= abs($off)} {
       $input disconnect
       $input connect $net
       estimate_parasitics -placement
