@@ -1,5 +1,7 @@
 # RELEASE 3.0 TESTS: poppy on the wide macro models and on the 3.0 and 2.2 RTL with the testbench's models
 WIDE_SIM_COMMAND = tools/sim_wide_test.sh
+# poppy from a random two-state start of sablefish, seeded by its fourth argument
+WIDE_RANDOM_SIM_COMMAND = tools/sim_wide_random.sh
 
 # RELEASE 3.0: TREE BUILDER
 # laypnr's tree builder takes -max_skew as its bound on all skew. Release 3.0's tree is bound to 8 ps
