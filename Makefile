@@ -157,16 +157,20 @@ global-route: cts
 ROUTE_DIR := $(RUN_DIR)/route
 ROUTED_DB := $(ROUTE_DIR)/$(DESIGN_NAME).odb
 
+# A run may take a routing step of its own (ROUTE_SCRIPT), with its further inputs.
+ROUTE_SCRIPT ?= flow/route.tcl
+ROUTE_INPUTS ?=
+
 route: global-route
 	@mkdir -p $(ROUTE_DIR)
 	$(STAGE) --name route --stamp $(ROUTE_DIR)/.stamp --log $(ROUTE_DIR)/route.log \
-	  --inputs $(GLOBAL_ROUTE_DB) $(GLOBAL_ROUTE_DIR)/route.guide $(SDC_FILE) flow/route.tcl flow/corners.tcl \
-	    flow/report.tcl flow/supply_check.tcl $(ROUTE_CHECK_TCL) \
+	  --inputs $(GLOBAL_ROUTE_DB) $(GLOBAL_ROUTE_DIR)/route.guide $(SDC_FILE) $(ROUTE_SCRIPT) flow/corners.tcl \
+	    flow/report.tcl flow/supply_check.tcl $(ROUTE_CHECK_TCL) $(ROUTE_INPUTS) \
 	  --settings $(ROUTE_SETTINGS) \
 	  --outputs $(ROUTED_DB) $(ROUTE_DIR)/$(DESIGN_NAME).def \
 	  --fail-on 'WARNING STA-[0-9]+\] .* not found' \
 	  -- env GLOBAL_ROUTE_DB=$(GLOBAL_ROUTE_DB) ROUTE_GUIDES=$(GLOBAL_ROUTE_DIR)/route.guide \
-	       RESULTS_DIR=$(ROUTE_DIR) REPORTS_DIR=$(ROUTE_DIR) $(PNR_COMMAND) flow/route.tcl
+	       RESULTS_DIR=$(ROUTE_DIR) REPORTS_DIR=$(ROUTE_DIR) $(PNR_COMMAND) $(ROUTE_SCRIPT)
 	@cat $(ROUTE_DIR)/summary.txt
 
 # ECO

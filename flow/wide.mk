@@ -84,6 +84,10 @@ export CTS_BRANCH_DELAY_CELL = BUFx2_ASAP7_75t_L
 
 # ROUTING
 export ROUTING_LAYER_ADJUSTMENTS = M1 0.25 M2 0.10 M3 0.25 M4 0.10 M5 0.25 M6 0.00 M7 0.25
+# The release's routing step routes again each net on which the router closed a ring of wire, as the
+# tools' hook (ROUTE_RING_TCL) names them, before the wiring check (run R33).
+ROUTE_SCRIPT := flow/wide_route.tcl
+ROUTE_INPUTS = $(ROUTE_RING_TCL)
 
 SCAN_MACRO_MODELS := $(CURDIR)/$(WIDE_SRC)/tests/scan/fakeram7_256x256.sv
 # At most 4,000 hold delay cells, and the chains within 10% of release 2.2's 37,915.5 um (run R24).
