@@ -12,3 +12,11 @@ WIDE_RANDOM_SIM_COMMAND = tools/sim_wide_random.sh
 ifneq ($(filter g1100_wide%,$(RUN)),)
 export CTS_ARGS = -max_skew 8
 endif
+
+# RELEASE 3.0: ROUTING
+# laypnr's detailed router closed a ring of wire on one net of the 3.0 layout (run R33), which
+# check_wiring fails and finish_route did not open. The hook names such nets from check_wiring's list,
+# and the routing step routes them again.
+ifneq ($(filter g1100_wide%,$(RUN)),)
+export ROUTE_RING_TCL = $(abspath tools/route_rings.tcl)
+endif
