@@ -7,7 +7,8 @@ WIDE_SRC ?= build/wide/src
 WIDE_ADDED := tb/fakeram7_256x256.sv tests/scan/fakeram7_256x256.sv
 WIDE_VERIFY_DIR := build/wide_verify
 
-.PHONY: test-wide-models check-wide-sources test-check-wide-sources test-wide-macro-gates test-wide-enable-check test-wide-reset-sim wide-verify
+.PHONY: test-wide-models check-wide-sources test-check-wide-sources test-wide-macro-gates test-wide-enable-check test-wide-reset-sim \
+  test-wide-power-up wide-verify
 
 # MODEL CHECK
 # Each wide model against a pair of 256 x 128 models of its kind, and a copy with a wrong read bit.
@@ -16,9 +17,11 @@ test-wide-models: wide-src
 
 # SOURCE COMPARISON
 # The testbench, model and cases of the 3.0 copy must be those of the 2.2 copy, byte for byte, with
-# the two wide models added.
+# the two wide models added and the testbench changed by eco/wide/bench.patch alone, whose runs the
+# comparison names.
+WIDE_PATCHED := --patched tb/sablefish_tb.sv eco/wide/bench.patch
 check-wide-sources: wide-src
-	scripts/compare_sources.sh $(addprefix --added ,$(WIDE_ADDED)) $(LP_SRC) $(WIDE_SRC) $(LP_SHARED)
+	scripts/compare_sources.sh $(addprefix --added ,$(WIDE_ADDED)) $(WIDE_PATCHED) $(LP_SRC) $(WIDE_SRC) $(LP_SHARED)
 
 test-check-wide-sources: wide-src
 	tests/wide/test_compare_sources.sh $(LP_SRC) $(WIDE_SRC) $(WIDE_VERIFY_DIR)_sources
@@ -39,9 +42,16 @@ test-wide-enable-check: wide-src
 test-wide-reset-sim: wide-src
 	WIDE_SIM_COMMAND='$(WIDE_SIM_COMMAND)' tests/wide/run_reset_sim.sh $(WIDE_SRC) $(WIDE_VERIFY_DIR)_reset
 
-# All six run, and any failure fails the target.
+# POWER-UP AND BOTH RESETS
+# The testbench's power-up run from random two-state start states, and the run with both pins falling
+# together, on the 3.0 RTL and on a copy without the reset mend, which must fail.
+test-wide-power-up: wide-src
+	WIDE_RANDOM_SIM_COMMAND='$(WIDE_RANDOM_SIM_COMMAND)' \
+	  tests/wide/run_power_up.sh $(WIDE_SRC) $(WIDE_VERIFY_DIR)_power_up
+
+# All seven run, and any failure fails the target.
 wide-verify:
 	@failed=; for check in test-wide-models check-wide-sources test-check-wide-sources test-wide-macro-gates \
-	  test-wide-enable-check test-wide-reset-sim; do \
+	  test-wide-enable-check test-wide-reset-sim test-wide-power-up; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "release 3.0 tests failed:$$failed" >&2; exit 1; fi

@@ -29,6 +29,7 @@ step wide-models make test-wide-models
 step wide-macro-gates make test-wide-macro-gates
 step wide-enable-check make test-wide-enable-check
 step wide-reset-sim make test-wide-reset-sim
+step wide-power-up make test-wide-power-up
 step wide-model python3 -m unittest discover -s build/wide/src/tests -p test_model.py
 step function signoff run signoff/sablefish_g1100_wide.toml --only lock,design,bench,coverage,mutants -j "$jobs"
 step wide-status-copy make wide-status-copy

@@ -65,8 +65,8 @@
       "+test=reset_core +case_dir=build/wide/src/tests/cases",
       "+test=reset_apb +case_dir=build/wide/src/tests/cases",
       "+test=reset_both +case_dir=build/wide/src/tests/cases",
-      "+test=reset_core +reset_cycles=8 +seed=2 +case_dir=build/wide/src/tests/cases",
-      "+test=reset_both +reset_cycles=8 +seed=3 +case_dir=build/wide/src/tests/cases"
+      "+test=reset_core +reset_cycles=8 +seed=2 +power_up +case_dir=build/wide/src/tests/cases",
+      "+test=reset_both +reset_cycles=8 +seed=3 +together +case_dir=build/wide/src/tests/cases"
     ]
   },
   "spec": "doc/plan.rst",

@@ -14,12 +14,16 @@ work="$(realpath -m "$2")"
 cd "$repo"
 simulate="${WIDE_SIM_COMMAND:-tools/sim_wide_test.sh}"
 failed=0
-runs=("+test=reset_core" "+test=reset_apb" "+test=reset_both" "+test=reset_core +reset_cycles=8 +seed=2"
-      "+test=reset_both +reset_cycles=8 +seed=3")
+runs=("+test=reset_core" "+test=reset_apb" "+test=reset_both" "+test=reset_core +reset_cycles=8 +seed=2 +power_up"
+      "+test=reset_both +reset_cycles=8 +seed=3 +together")
 
 for file in "$wide_src/rtl/sf_factor_buffer.sv" "$wide_src/rtl/sf_sram_wide.sv" "$wide_src/tb/sablefish_tb.sv" \
             "$wide_src/tb/ICGx1_ASAP7_75t_L.sv" "$wide_src/tb/fakeram7_256x256.sv" "$wide_src/tests/cases/reset_core.cfg.hex"; do
   [ -f "$file" ] || { echo "FAIL: $file is missing"; exit 1; }
+done
+for plusarg in power_up together; do
+  grep -q "\$test\$plusargs(\"$plusarg\")" "$wide_src/tb/sablefish_tb.sv" \
+    || { echo "FAIL: $wide_src/tb/sablefish_tb.sv takes no +$plusarg, apply eco/wide/bench.patch to it"; exit 1; }
 done
 command -v "${simulate%% *}" > /dev/null || { echo "FAIL: the simulator hook ${simulate%% *} is missing"; exit 1; }
 rm -rf "$work"

@@ -1,7 +1,8 @@
 #!/bin/bash
 # Usage: tests/wide/test_compare_sources.sh REFERENCE COPY WORK
 # The 3.0 source comparison must pass on the copy and fail on a changed line in each folder, on an
-# extra file, on a missing file and on a missing wide model.
+# extra file, on a missing file, on a missing wide model, on a testbench without its patch and on a
+# patch that the testbench does not match.
 set -uo pipefail
 if [ $# -ne 3 ]; then
   echo "usage: $0 REFERENCE COPY WORK" >&2
@@ -12,12 +13,13 @@ copy="$2"
 work="$(realpath -m "$3")"
 here="$(cd "$(dirname "$0")/../.." && pwd)"
 compare="$here/scripts/compare_sources.sh"
-added=(--added tb/fakeram7_256x256.sv --added tests/scan/fakeram7_256x256.sv)
+added=(--added tb/fakeram7_256x256.sv --added tests/scan/fakeram7_256x256.sv
+       --patched tb/sablefish_tb.sv "$here/eco/wide/bench.patch")
 failed=0
 rm -rf "$work" && mkdir -p "$work"
 
 if "$compare" "${added[@]}" "$reference" "$copy" tb model tests > "$work/copy.log" 2>&1; then
-  echo "ok: the 3.0 copy passes: $(grep -c '^same:' "$work/copy.log") folders the same, the two wide models present"
+  echo "ok: the 3.0 copy passes: $(grep -c '^same:' "$work/copy.log") folders the same, the two wide models present, $(grep '^patched:' "$work/copy.log")"
 else
   echo "FAIL: the 3.0 copy itself differs, see $work/copy.log"
   failed=1
@@ -35,7 +37,7 @@ expect_failure() {
     echo "FAIL: $1 passed"
     failed=1
   else
-    echo "ok: $1 fails the comparison: $(grep -v '^same:' "$work/compare.log" | head -1 | sed "s|$work/copy|COPY|g; s|$reference|REFERENCE|g")"
+    echo "ok: $1 fails the comparison: $(grep -v '^same:\|^patched:' "$work/compare.log" | head -1 | sed "s|$work/copy|COPY|g; s|$reference|REFERENCE|g")"
   fi
 }
 
@@ -59,5 +61,14 @@ expect_failure "a missing file tests/cases/stalls.expect.hex"
 fresh_copy
 rm "$work/copy/tests/scan/fakeram7_256x256.sv"
 expect_failure "a missing wide model tests/scan/fakeram7_256x256.sv"
+
+# PATCHED TESTBENCH
+fresh_copy
+cp "$reference/tb/sablefish_tb.sv" "$work/copy/tb/sablefish_tb.sv"
+expect_failure "the release 2.2 testbench without the bench patch"
+
+fresh_copy
+sed -i '$s/$/\n/' "$work/copy/tb/sablefish_tb.sv"
+expect_failure "a patched testbench with one line more than the patch gives"
 
 exit $failed
