@@ -1,7 +1,8 @@
 #!/bin/bash
 # Usage: tests/wide/run_macro_gate_test.sh WIDE_SRC LP_SRC WORK
-# Passes only when the release 3.0 macro gates pass, its lanes get the words of release 2.2 and each
-# wide macro is enabled as its 2.2 pair in every cycle, and a copy with a late gate enable fails.
+# Passes only when the release 3.0 macro gates pass, its lanes get the words of release 2.2 (with the
+# reset mend of 3.0) and each wide macro is enabled as its 2.2 pair in every cycle, and a copy with a
+# late gate enable fails.
 set -uo pipefail
 
 if [ $# -ne 3 ]; then
@@ -44,6 +45,18 @@ if [ "$(grep -c 'sf_sram_wide u_' "$wide_src/rtl/sf_factor_buffer.sv")" -ne 3 ];
 fi
 rm -rf "$work"
 mkdir -p "$work"
+
+# 2.2 REFERENCE WITH THE RESET MEND
+# The 3.0 core captures a configuration three cycles later than the 2.2 core (eco/wide/reset.patch),
+# which moves every token by as much. The reference is the 2.2 RTL with that patch, so that the
+# comparison sees the macros alone.
+reference="$work/lp_reference"
+mkdir -p "$reference"
+cp -r "$lp_src/rtl" "$reference/rtl"
+if ! patch -s -p1 -d "$reference" --no-backup-if-mismatch < "$repo/eco/wide/reset.patch"; then
+  echo "FAIL: eco/wide/reset.patch does not apply to the 2.2 RTL"
+  exit 1
+fi
 
 # LATE GATE COPY
 # The macro gate takes its enable from a flop behind ce_q, reset like ce_q, so every macro edge comes
@@ -104,7 +117,7 @@ write_list() {
 }
 
 write_list "$wide_src/rtl" "$wide_src" "$work/wide.f" "$wide_testbench" || exit 1
-write_list "$lp_src/rtl" "$lp_src" "$work/lp.f" "$lp_testbench" || exit 1
+write_list "$reference/rtl" "$lp_src" "$work/lp.f" "$lp_testbench" || exit 1
 write_list "$late/rtl" "$wide_src" "$work/late_gate.f" "$wide_testbench" || exit 1
 write_list "$read_copy/rtl" "$wide_src" "$work/read_enable.f" "$wide_testbench" || exit 1
 
