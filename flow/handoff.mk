@@ -4,8 +4,10 @@ HANDOFF_DIR := $(CURDIR)/build/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow fast
-# The models of the other modes are written only to be compared with this one.
+# The models of the other modes are written only to be compared with this one, unless a run hands them
+# off too (HANDOFF_HANDED_MODES).
 HANDOFF_MODEL_MODE := func
+HANDOFF_HANDED_MODES ?=
 HANDOFF_SDC_TOLERANCE := 0.5
 # Guard in ps on the model's checks and early clock-to-output arcs against the top's port drivers, which
 # left the 2.2 model up to 1.4 ps optimistic without it (flow/handoff_liberty.tcl).
@@ -83,7 +85,10 @@ handoff-sdc-check:
 # LIBERTY
 handoff-liberty:
 	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	  if [ $$mode = $(HANDOFF_MODEL_MODE) ]; then folder=$(HANDOFF_DIR)/lib; else folder=$(HANDOFF_WORK); fi; \
+	  case " $(HANDOFF_MODEL_MODE) $(HANDOFF_HANDED_MODES) " in \
+	    *" $$mode "*) folder=$(HANDOFF_DIR)/lib;; \
+	    *) folder=$(HANDOFF_WORK);; \
+	  esac; \
 	  $(STAGE) --name handoff-liberty-$$mode-$$corner --stamp $(HANDOFF_WORK)/.stamp-liberty-$$mode-$$corner \
 	    --log $(HANDOFF_WORK)/liberty_$${mode}_$$corner.log \
 	    --inputs $(FINAL_DB) $(HANDOFF_WORK)/sdc_$${mode}_$${corner}_model.sdc $(HANDOFF_WORK)/sdc_check_ports_$${mode}_$$corner.tsv \
@@ -121,7 +126,8 @@ handoff-reports:
 handoff-views:
 	$(PYTHON_EXE) scripts/handoff_views.py --handoff $(HANDOFF_DIR) --final $(FINAL_DIR) --design $(DESIGN_NAME) --run $(RUN) \
 	  --tech-lef $(TECH_LEF) --macro $(MACRO_MASTER) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
-	  --model-mode $(HANDOFF_MODEL_MODE) --obstruction-layers $(HANDOFF_OBSTRUCTION_LAYERS) \
+	  --model-mode $(HANDOFF_MODEL_MODE) $(if $(strip $(HANDOFF_HANDED_MODES)),--handed-modes $(HANDOFF_HANDED_MODES)) \
+	  --obstruction-layers $(HANDOFF_OBSTRUCTION_LAYERS) \
 	  --supply-layers $(HANDOFF_SUPPLY_LAYERS) --tolerance $(HANDOFF_SDC_TOLERANCE)
 
 # TOP-LEVEL CHECK OF THE HAND-OFF

@@ -89,6 +89,11 @@ export ROUTING_LAYER_ADJUSTMENTS = M1 0.25 M2 0.10 M3 0.25 M4 0.10 M5 0.25 M6 0.
 ROUTE_SCRIPT := flow/wide_route.tcl
 ROUTE_INPUTS = $(ROUTE_RING_TCL)
 
+# The shift-mode timing models are handed off beside the func ones: in the layout of R33 the slow shift
+# model's setup checks at wr_extra lay 0.52 ps from the func model's, over the 0.5 ps within which the
+# func model alone stands for both.
+HANDOFF_HANDED_MODES := shift
+
 SCAN_MACRO_MODELS := $(CURDIR)/$(WIDE_SRC)/tests/scan/fakeram7_256x256.sv
 # At most 4,000 hold delay cells, and the chains within 10% of release 2.2's 37,915.5 um (run R24).
 LP_HOLD_CELLS_MAX := 4000

@@ -272,6 +272,8 @@ def main():
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--model-mode", required=True)
+    parser.add_argument("--handed-modes", nargs="+", default=[],
+                        help="further modes whose timing models are handed off beside the model mode's")
     parser.add_argument("--obstruction-layers", nargs="+", required=True)
     parser.add_argument("--supply-layers", nargs="+", required=True)
     parser.add_argument("--tolerance", type=float, required=True)
@@ -330,6 +332,14 @@ def main():
         findings.require(model["voltage"] is not None and model["temperature"] is not None, f"{path.name}: no nominal conditions")
         for mode in args.modes:
             if mode == args.model_mode:
+                continue
+            if mode in args.handed_modes:
+                handed = handoff / "lib" / f"{design}_{mode}_{corner}.lib"
+                if view(handed, "Liberty timing model", mode, corner):
+                    other = read_liberty(handed)
+                    findings.require(other["cell"] == design, f"{handed.name}: cell {other['cell']}, {design} expected")
+                    missing = sorted(signal_ports - set(other["pins"]))
+                    findings.require(not missing, f"{handed.name}: ports without a pin: {missing[:10]}")
                 continue
             other = work / f"{design}_{mode}_{corner}.lib"
             if findings.require(other.is_file() and other.stat().st_size > 0, f"{other.name}, the model for the comparison, was not written"):
@@ -515,12 +525,19 @@ def main():
         "Views not handed off\n--------------------",
         fill(f"- A layout of {args.macro}. The kit has none, so the GDS holds empty cells that integration must "
              f"replace or accept as they are.", indent="  "),
-        fill(f"- Timing models of the shift mode. The func model already has the scan_in setup and hold checks "
-             f"and the scan_out arcs that the chains need at the top, and the shift model differs from it by at "
-             f"most the figures below (1% or {args.tolerance} ps is allowed). The target fails when that no longer "
-             f"holds, and the shift models must then be handed off.", indent="  "),
-        table(("Mode", "Corner", "Largest difference"), model_rows),
     ]
+    if model_rows:
+        sections += [
+            fill(f"- Timing models of the shift mode. The func model already has the scan_in setup and hold "
+                 f"checks and the scan_out arcs that the chains need at the top, and the shift model differs from "
+                 f"it by at most the figures below (1% or {args.tolerance} ps is allowed). The target fails when "
+                 f"that no longer holds, and the shift models must then be handed off.", indent="  "),
+            table(("Mode", "Corner", "Largest difference"), model_rows),
+        ]
+    else:
+        sections.append(fill(f"The timing models of the modes {', '.join(args.handed_modes)} are handed off beside "
+                             f"those of the {args.model_mode} mode, written in the same way under their own "
+                             f"hand-off SDC.", indent=""))
     text = "\n\n".join(sections) + "\n"
     (handoff / "README.txt").write_text(text)
 
