@@ -568,7 +568,9 @@ by two flops of its own clock and then distributed through two register
 stages. The clock of a domain must run while its reset is low. Inside the
 block the wire from each reset pin to its synchronizer is bounded to 1.0 ns,
 and the worse of the two (``rst_n``) has +555.9 ps of margin at SS (our
-timing session).
+timing session). In release 3.0 ``presetn`` also feeds a two-flop
+synchronizer on ``clk`` in the core, and the release's constraints bound the
+wires from both pins to 909 ps.
 
 .. list-table::
    :header-rows: 1
@@ -591,10 +593,22 @@ timing session).
        within 3 ``pclk`` cycles. The core keeps scoring with the
        configuration it has. After release the register file sends its reset
        values to the core, which applies them at its next token start, so
-       software must write its configuration again and apply it.
+       software must write its configuration again and apply it. In release
+       3.0 a copy that was in flight when the pin fell may be captured or
+       dropped.
 
 A reset held for 8 cycles covers the five cycles that the reset takes to
 reach all control flops, with three cycles of margin.
+
+When both pins are asserted together, the core of releases 1.0 to 2.2 can
+capture a copy that was in flight when they fell, or at power-up a random
+request, and open its ports before ``presetn`` rises. The reset values then
+follow and apply from its next token start. The release 3.0 core captures no
+copy that the register file sends while ``presetn`` is low, so after both
+resets, and at power-up, its ports open only once ``presetn`` has risen and
+the register file has sent its reset values, which token 0 then uses. A copy
+sent before ``presetn`` fell is still captured if it reaches the core before
+the core has seen the pin fall (interface specification, Resets).
 
 STATUS reflects a core reset no earlier than 63 ``clk`` cycles after the
 reset ends, because the core sends no status in that time (the interface
@@ -1066,6 +1080,14 @@ checksums in ``views.tsv`` and ``README.txt``. No view is committed, and
      - func
      - FF
      - ``lib/sablefish_func_fast.lib``
+   * - Liberty timing model (3.0)
+     - shift
+     - SS
+     - ``lib/sablefish_shift_slow.lib``
+   * - Liberty timing model (3.0)
+     - shift
+     - FF
+     - ``lib/sablefish_shift_fast.lib``
    * - Verilog netlist
      - all
      - all
@@ -1147,12 +1169,14 @@ cause; for 3.0 and 2.2 those lists hold only the untimed ports.
 is held constant in both modes, ``paddr[1:0]`` is not read and the upper
 ``tok_data`` bits are constant.
 
-The shift-mode models are written and compared but not handed off. They
-differ from the functional ones by under 0.5 ps (at most 0.34 ps at SS and
-0.17 ps at FF in the views check), and the functional model already carries
-the setup and hold checks of ``scan_in`` and the arcs to ``scan_out`` that
-the chains need at the top. ``make handoff`` fails if that difference grows
-beyond its tolerance, and the shift models must then be handed off.
+Up to release 2.2 the shift-mode models are written and compared but not
+handed off. They differ from the functional ones by under 0.5 ps (at most
+0.34 ps at SS and 0.17 ps at FF in the views check), and the functional model
+already carries the setup and hold checks of ``scan_in`` and the arcs to
+``scan_out`` that the chains need at the top. ``make handoff`` fails if that
+difference grows beyond its tolerance. Release 3.0 hands off its shift models
+too, because on its layout (R33) the slow shift model's setup checks at
+``wr_extra`` lie 0.52 ps from the functional model's.
 
 The LEF abstract has the die's size and 569 pins, the signal pins on M5 and
 M6 at the die edge and VDD and VSS on M8 and M9. Both netlists leave out taps
