@@ -9,7 +9,8 @@ of the 1,100 MHz grade (release 2.0) added G1 to G5, with G6 and the rows after
 them from working its cases through the first layouts. The metal-only change
 request of release 2.1 (ECO 2) added T1 to T4, the power recovery of
 release 2.2 added P1 to P4, and the memory derivative of release 3.0 added W1
-to W3, which were taken into its plan before the RTL changed. Each row gives the failing case, its severity, what the
+to W3, which were taken into its plan before the RTL changed, and a change to
+release 3.0 added W4. Each row gives the failing case, its severity, what the
 specification now says, and the testbench run or flow run that covers it. The
 runs are the plusargs of the testbench (``+test=NAME``) and the records in
 ``runs/``.
@@ -567,3 +568,17 @@ runs are the plusargs of the testbench (``+test=NAME``) and the records in
        row at the pin. R29: 41.8 ps at TT on ``u_extra_sram`` (30.1 and
        31.5 ps on the others), 44.3 to 56.0 ps at SS; R31, the release
        layout: 41.7 ps (30.0 and 31.6), 44.1 to 56.0 ps at SS.
+   * - W4
+     - With both resets at their minimum length, the core left its own reset
+       before the register file's reset had reached it and captured the
+       pre-reset contents, or at power-up a random request, and opened its
+       ports before ``presetn`` rose.
+     - high
+     - The core takes ``presetn`` through a synchronizer of its own and
+       captures no copy while that shows the pin low. The synchronized
+       request passes three more stages, so a request raised after the pin
+       fell always finds it low (Memory derivative, Configuration after
+       resets).
+     - ``reset_both +together`` and ``reset_core +power_up`` (the runs at
+       8 cycles), and ``make test-wide-power-up`` from random start states
+       (R33)

@@ -31,9 +31,10 @@ every release.
        the cycles in which it reads or writes, which is not visible at the
        ports
    * - 3.0
-     - Same function and cycles as 2.2, ``ID`` included. Three 256 x 256
-       macros hold the words that six 256 x 128 macros held, which is not
-       visible at the ports
+     - Same function and token cycles as 2.2, ``ID`` included. Three
+       256 x 256 macros hold the words that six 256 x 128 macros held, which
+       is not visible at the ports. The core captures no configuration copy
+       that the register file sends while ``presetn`` is low (Resets)
 
 Ports
 -----
@@ -199,7 +200,8 @@ Hidden vector
 
 The block holds one hidden vector for the token being scored and buffers one
 more. ``hvec_ready`` is 1 while that buffer is empty, so a vector offered in
-the middle of a token is accepted and kept for the next token. A token does not
+the middle of a token is accepted and kept for the next token. With no token
+being scored, the block takes one vector into the buffer. A token does not
 start scoring until its vector has arrived.
 
 Factor rows and scales
@@ -241,9 +243,13 @@ Each token's index appears on ``tok_data[17:0]``, ``tok_valid`` = 1, in token
 order. From release 2.1, ``tok_data[31]`` carries the token's SATURATED flag,
 as ``STATUS.SATURATED`` defines it, and holds with the token while
 ``tok_ready`` is 0, so the consumer gets the flag with each token without an
-APB read. ``STATUS.SATURATED`` is unchanged. While ``tok_ready`` is 0 the block keeps the token and finishes scoring
-and sampling at most one more token, then stops taking new logit and write
-beats. The hidden-vector buffer still fills if it is empty. No token is dropped or repeated.
+APB read. ``STATUS.SATURATED`` is unchanged.
+
+While ``tok_ready`` is 0 the block keeps the token. It finishes scoring and
+sampling one more token and scores the next one into the sorter, then takes
+no more logit beats than its two-beat buffer holds. Write beats stop when both
+halves are full. The hidden-vector buffer still fills if it is empty. No token
+is dropped or repeated.
 
 Configuration registers
 -----------------------
@@ -320,7 +326,10 @@ register file. Writing 1 to ``CTRL.APPLY`` copies all five registers to the
 core, with a seed-load flag that is 1 when ``SEED`` was written since the last
 transfer. ``STATUS.PENDING`` is 1 from that write until the core has
 acknowledged the copy. While PENDING is 1, a write to ``CTRL`` or to any of the
-five registers returns ``pslverr`` = 1 and has no effect; reads are served.
+five registers returns ``pslverr`` = 1 and has no effect, and reads are
+served. PENDING is also 1, with the same refusals, while an automatic transfer
+is outstanding, the one that answers the core's request after ``rst_n``
+included.
 
 The core keeps the copy as a staged configuration and applies it when the next
 token starts, which is when the factor beat that opens the token is accepted.
@@ -344,9 +353,10 @@ Status
 ~~~~~~
 
 ``STATUS.CORE_READY``, ``STATUS.TOKENS`` and ``STATUS.SATURATED`` are copied
-from the core through a handshake and trail the core by a few ``pclk``
-cycles. TOKENS counts transfers on the ``tok`` port since the last core reset.
-After a core reset the core sends its status no earlier than 63 ``clk`` cycles
+from the core through a handshake and trail the core by at most 12 ``pclk``
+cycles outside resets, because a copy already in flight finishes its
+handshake before the next one is sent. TOKENS counts transfers on the ``tok``
+port since the last core reset. After a core reset the core sends its status no earlier than 63 ``clk`` cycles
 after the reset ends (see the specification, Clocks and resets).
 
 SATURATED (1.1) describes the most recently emitted token, and travels in the
@@ -364,10 +374,12 @@ find the tokens whose draw may rest on that order.
 Both resets clear SATURATED with the rest of STATUS as follows. After
 ``presetn`` it reads 0 with TOKENS. A core reset clears the core's flag, but
 the register file keeps the last copy through it: a read during or just after
-a core reset returns the old TOKENS and SATURATED together. The first copy
-that the core sends after the reset, 63 ``clk`` cycles after it ends, has
-TOKENS 0 and SATURATED 0 when no token was transferred since the reset, and
-otherwise the pair of the last token transferred. Software that must see the
+a core reset returns the old TOKENS and SATURATED together. A copy that the
+core sends in the cycles before its reset takes effect carries the values from
+before the reset too. The first copy that the core sends after the reset,
+63 ``clk`` cycles after it ends, has TOKENS 0 and SATURATED 0 when no token
+was transferred since the reset, and otherwise the pair of the last token
+transferred. Software that must see the
 (0, 0) copy holds ``tok_ready`` low until it has read it.
 
 Where requests meet
@@ -395,11 +407,12 @@ Where requests meet
    * - Hidden vector in the middle of a token
      - Accepted into the one-deep buffer and used by the next token
    * - ``tok_ready`` held at 0
-     - The token waits; one more token may be scored, then the input ports
-       stop
+     - The token waits. Two more tokens may be scored, the first of them
+       sampled, then the input ports stop
    * - Write beats ahead of logit beats, or the reverse
-     - Each stream is held by its own ready; the factor stream may lead the
-       logit stream by up to two halves of 1,024 rows
+     - Each stream is held by its own ready. The block takes factor beats up
+       to two halves (each at most 1,024 rows of one token) and three beats
+       ahead of the logit stream
    * - Two extra-row beats to one address
      - The later one wins for the tokens after it; order is that of the port
 
@@ -407,7 +420,10 @@ Resets
 ------
 
 Each clock domain has its own reset. Both are asynchronous at the pins and
-synchronized inside; the clock of the domain must run while its reset is low.
+synchronized inside, and the clock of a domain must run while its reset is
+low. ``pclk`` may stop while ``presetn`` is high. The core keeps scoring,
+configuration transfers, PENDING and STATUS wait for ``pclk``, and the core
+cannot leave its own reset until ``pclk`` runs.
 
 .. list-table::
    :header-rows: 1
@@ -429,7 +445,9 @@ synchronized inside; the clock of the domain must run while its reset is low.
      - The register file returns to the reset values in the table above,
        PENDING is cleared and, within 3 ``pclk`` cycles of the pin falling,
        ``pready`` is 0 until the APB logic is ready.
-       The core keeps scoring with the configuration that it has.
+       The core keeps scoring with the configuration that it has. In 3.0 a
+       copy that was in flight when the pin fell may be captured or dropped,
+       and one sent after the fall is dropped
    * - both low
      - both lengths
      - Both of the above
@@ -442,22 +460,41 @@ After ``rst_n`` rises, the core requests the configuration. The register file
 answers with a transfer of its current contents, as they read, with the
 seed-load flag set. The core stages that copy like any other and applies it at
 the first token start. Only once it has captured a copy do the core's ready and
-valid outputs open. When both resets are low together, a copy that was already
-in flight when the reset fell can reopen the core before ``presetn`` rises; the
-transfer of the register reset values then follows and applies from the next
-token start. Unless a copy was in flight, the core therefore needs ``pclk`` running and
-``presetn`` high to leave reset; STATUS.CORE_READY shows when it has. A transfer that was
-pending when the core was reset is captured once the core leaves reset, and
-then stands for the requested copy. The first copy that the core captures after
-its reset always loads the seed, because the generator was reset too.
+valid outputs open, and STATUS.CORE_READY shows when it has. A transfer that
+was pending when the core was reset is captured once the core leaves reset,
+and then stands for the requested copy. The first copy that the core captures
+after its reset always loads the seed, because the generator was reset too.
+
+In 3.0 the core takes ``presetn`` through a synchronizer of its own. A copy
+that reaches the core while it sees the pin low is acknowledged but not
+captured, and a core still waiting for its first copy after ``rst_n`` asks
+again. No copy that the register file sends while ``presetn`` is low is
+captured, so the core needs ``pclk`` running and ``presetn`` high to leave
+reset. When both resets are low together, the core
+leaves its own reset, asks and stays closed until ``presetn`` has risen and
+the register file has left its reset and sent its reset values with the
+seed-load flag. Token 0 after such a reset therefore uses the reset values
+(V = 131,072, E = 0, c = 0x1715, TOPK = K, generator loaded with
+0x9E3779B9), and so does token 0 after power-up from any start state. A copy
+that the register file sent before ``presetn`` fell is still captured if it
+reaches the core before the core has seen the pin fall. It can reopen the core,
+for example when ``rst_n`` ended before ``presetn`` fell, and the transfer of
+the reset values then follows and applies from the next token start.
+
+Up to release 2.2, when both resets are low together, a copy that was already in
+flight when the reset fell (at power-up, a random request) can reopen the core
+before ``presetn`` rises, and the transfer of the reset values then follows
+and applies from the next token start. Unless a copy was in flight, the core
+needs ``pclk`` running and ``presetn`` high to leave reset.
 
 After ``presetn`` rises alone, the register file transfers its reset values,
-with the seed-load flag set, as if APPLY had been written. PENDING reads 1 from
-the first access after ``pready`` returns until the core acknowledges, and the
-core applies the values at its next token start. Every copy that the core
-captures also makes it send its status again, so STATUS is correct again once
-PENDING has fallen. Software that wants other values writes them after PENDING falls and
-writes APPLY again.
+with the seed-load flag set, as if APPLY had been written. PENDING is 1 when
+``pready`` returns and stays 1 until the core acknowledges, and the core
+applies the values at its next token start. Every copy that the core captures
+also makes it send its status again, so once PENDING has fallen STATUS no
+longer shows the reset values and trails the core as at other times. Software
+that wants other values writes them after PENDING falls and writes APPLY
+again.
 
 The first cycle in which each port can accept a transfer after its reset is
 given in the specification; a testbench offers a transfer in every cycle

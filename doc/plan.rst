@@ -227,10 +227,12 @@ Cycles per token at V = 131,072 and E = 1,024:
      - see Memories
 
 This gives about 33,140 cycles at K = 64 and 33,190 at K = 96, against the
-limit of 33,500. The testbench measures the figure on the full-size workload
-and prints it as ``FIGURE cycles_per_token``. Sampling takes about 2K cycles
-and overlaps the next token, so it costs nothing unless ``tok_ready`` is held
-low.
+limit of 33,500. The figure holds for keys in no particular order, as in the
+workload. While every key passes the filter (keys rising through the token),
+the sorter takes one candidate a cycle and a token takes about V + E cycles.
+The testbench measures the figure on the full-size workload and prints it as
+``FIGURE cycles_per_token``. Sampling takes about 2K cycles and overlaps the
+next token, so it costs nothing unless ``tok_ready`` is held low.
 
 Memories
 --------
@@ -343,7 +345,10 @@ holds the copy stable while its request is high, and the core captures the
 whole copy in the cycle after it sees the synchronized request rise. Status
 crosses back by the same kind of handshake. The request, the acknowledge and
 the core's configuration-wanted level are the only signals that cross, each
-through a ``sf_sync``; data words cross only as qualified holding registers.
+through a ``sf_sync``, and data words cross only as qualified holding
+registers. Release 3.0 also takes the ``presetn`` pin into the core through a
+``sf_sync`` of its own and delays the synchronized request by three more
+stages (Memory derivative, Configuration after resets).
 
 A holding register may change only while nothing on the other side can still
 capture it. For the status copy in the core (``status_core_ready`` and
@@ -364,7 +369,8 @@ reset, because the kit's scan flops have none; only control state is reset.
 
 Each port group has a port-open flag, a register that is cleared in the cycle
 after the synchronizer output asserts and set only one cycle after the
-last leaf has released and, in the core, the configuration has been applied.
+last leaf has released and, in the core, a configuration copy has been
+captured.
 It qualifies every ready and valid output of its group. On assertion the flags
 fall one cycle before the leaves, so no port accepts a transfer while the
 logic behind it is in reset.
@@ -388,9 +394,10 @@ Reset timing, in cycles of the domain's clock from the pin:
 
 A reset held for 8 cycles covers this with three cycles of margin, and clears
 every pipeline stage, FIFO pointer and handshake of the domain. After the pin
-rises, the leaves release four cycles later; the ports of the APB domain open
-one cycle after that, and those of the core once the configuration has been
-applied (see the interface specification, Resets).
+rises, the leaves release four cycles later. ``pready`` is first 1 after the
+fifth ``pclk`` edge from the pin's rise, so an access held across the release
+completes at the sixth. The ports of the core open once a configuration copy
+has been captured (see the interface specification, Resets).
 
 Modes, scan and clock gating
 ----------------------------
@@ -1013,23 +1020,27 @@ Function
 
 Greedy decoding stays available with ``TEMP`` = 0. Only ``TEMP`` = 0 takes
 the sampler's greedy path, so ``TOPK`` = 1 is greedy in its result but not in
-its time. The sampling time after the sorter's hand-over is:
+its time. The table gives the cycles from the acceptance of a token's last
+logit beat to its ``tok_valid`` at the ports, with E = 0, ``tok_ready`` at 1
+and keys in no particular order. They include the drain of the lanes and the
+sorter's hand-over ahead of the sampling, which take longer when many keys
+pass the filter at the end of the token:
 
 .. list-table::
    :header-rows: 1
    :widths: 30 25 45
 
    * - Token
-     - Sampling
-     - Steps
+     - Cycles
+     - Sampling steps
    * - ``TEMP`` = 0, any ``TOPK``
-     - a few cycles
+     - 15 to 40
      - SIZE, then the result, with no weight pass
    * - ``TOPK`` = 1, ``TEMP`` > 0
-     - about 25 cycles
+     - 40 to 70
      - a one-entry weight pass, draw and pick
    * - ``TOPK`` = K or 0, ``TEMP`` > 0
-     - about 2K cycles
+     - 2K + 40 to 2K + 65 (K = 32 and 96)
      - weight pass, draw and pick over K entries
 
 Sampling overlaps the scoring of the next token, so none of these changes the
@@ -1347,14 +1358,49 @@ Memory derivative (release 3.0)
 
 Release 3.0 is the release 2.2 function with three ``fakeram7_256x256`` in
 place of the six ``fakeram_256x128``, at the grade's 0.909 ns in the release
-1.0 slot. Its configuration and level is ``sablefish_g1100_wide``. The RTL is
-the 2.2 copy with the patch set ``eco/wide/`` applied by
-``eco/wide/apply.sh`` (``build/wide/src``), which may change files under
-``rtl/`` only and adds the two simulation models of the wide macro, for the
+1.0 slot, and with the configuration crossing mended for resets (below). Its
+configuration and level is ``sablefish_g1100_wide``. The RTL is the 2.2 copy
+with the patch set ``eco/wide/`` applied by ``eco/wide/apply.sh``
+(``build/wide/src``). Its RTL patches may change files under ``rtl/`` only,
+and ``bench.patch`` adds the testbench's checks of both resets at their
+minimum lengths and of power-up (review row W4) to ``tb/sablefish_tb.sv``. The
+script also adds the two simulation models of the wide macro, for the
 testbench (``tb/``) and for the scan shift (``tests/scan/``). ``make
 check-wide-sources`` compares the copy's testbench, model and cases with the
-2.2 copy's byte for byte, apart from those two files, which it names. The
-files that build 1.0 to 2.2 stay as they are.
+2.2 copy's byte for byte, apart from the two models, and requires the
+testbench to be the 2.2 testbench with ``bench.patch`` applied. It names the
+two models and the runs that the patch adds. The files that build 1.0 to 2.2
+stay as they are.
+
+Configuration after resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Up to release 2.2 a core whose reset ended before the register file's reset
+had reached the crossing could capture the pre-reset contents, or at power-up a
+random request, and open its ports before ``presetn`` rose (review row W4). In
+3.0 ``u_config`` takes the ``presetn`` pin through a ``sf_sync`` of its own
+(``u_apb_reset_sync``, output ``apb_live``) and captures no copy while
+``apb_live`` is 0. A request that shows while it is 0 is acknowledged but not
+captured, and ``cfg_wanted`` rises again after it if the core still has no
+copy.
+
+The synchronized request passes three more register stages
+(``request_delay``) before the capture logic sees it, so the core captures a
+copy five ``clk`` cycles after ``cfg_req`` rises instead of two. A request
+raised after ``presetn`` fell therefore always reaches the capture logic after
+``apb_live`` has fallen. The constraints bound the wire from each reset pin
+and each crossing to one ``clk`` period (909 ps), so the request reaches its
+synchronizer at most one cycle ahead of the pin. The request needs five edges
+to reach the capture logic and the pin at most three to reach ``apb_live``,
+one of them for metastability, which leaves one cycle to spare. The stages
+delay the acknowledge by three ``clk`` cycles on each edge of the request, so
+PENDING lasts six ``clk`` cycles longer than in 2.2.
+
+The core therefore leaves its reset only on a copy that the register file
+sent after leaving its own reset, or on one sent before ``presetn`` fell that
+reached the capture logic while ``apb_live`` was still 1. After both resets
+together, and at power-up, token 0 uses the register reset values. The status
+direction is unchanged.
 
 Macros and words
 ~~~~~~~~~~~~~~~~

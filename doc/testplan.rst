@@ -363,8 +363,8 @@ Checks in every run
 * No ready, ``tok_valid`` or ``pready`` is 1 before the fifth rising edge of
   its clock after its pin rises. Every source offers a beat in every cycle
   around the release, so a beat taken early shows as a wrong token. An APB
-  access held across the ``presetn`` release completes at exactly the fifth
-  ``pclk`` edge.
+  access held across the ``presetn`` release sees ``pready`` first 1 after
+  exactly the fifth ``pclk`` edge, so it completes at the sixth.
 * While ``tok_ready`` is held 0, the logit beats accepted after ``tok_valid``
   rose never exceed the beats of the next two records.
 * ``scan_out`` is 0.
@@ -1302,13 +1302,70 @@ Known gaps
 Release 3.0
 -----------
 
-Release 3.0 changes the RTL only inside the factor buffer, which drives three
+Release 3.0 changes the RTL inside the factor buffer, which drives three
 ``fakeram7_256x256`` (``u_half0_sram``, ``u_half1_sram``, ``u_extra_sram``)
-through the wrapper ``sf_sram_wide``, each with its own clock gate. The
-testbench, model and cases are those of release 2.2 byte for byte, and the
-copy adds the project's two simulation models of the wide macro. The
-sign-off's bench, coverage and mutants run the 2.2 bench on the 3.0 RTL with
-the kit's model of the macro as the sign-off corrects it.
+through the wrapper ``sf_sram_wide``, each with its own clock gate, and in
+``sf_config``, which takes ``presetn`` through a synchronizer of its own
+(specification, Configuration after resets). The model and cases are those of
+release 2.2 byte for byte. The testbench is that of 2.2 with
+``eco/wide/bench.patch``, which adds the two reset parts below, and the copy
+adds the project's two simulation models of the wide macro. The sign-off's
+bench, coverage and mutants run this bench on the 3.0 RTL with the kit's model
+of the macro as the sign-off corrects it.
+
+Resets of both domains
+~~~~~~~~~~~~~~~~~~~~~~
+
+When ``rst_n`` and ``presetn`` fall together with no copy in flight, the copy
+that reopens the core must hold the register reset values, which the register
+file can send only after ``presetn`` has risen. The reset sweeps cannot see a
+core that opens too early, because after every ``presetn`` they hold the
+probe's factor beats back until PENDING has fallen. The sign-off allows the
+bench twelve runs, so each check runs at the start of an existing run,
+selected by a plusarg, and the run then goes on with its own sweeps and case.
+The bench refuses either plusarg in a run without a reset sweep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Bench run
+     - Part added ahead of the sweep
+   * - ``+test=reset_core +reset_cycles=8 +seed=2 +power_up``
+     - Power-up with the probe offered from time 0
+   * - ``+test=reset_both +reset_cycles=8 +seed=3 +together``
+     - Both pins dropped in one ``clk`` cycle after an idle token, at 11
+       phases one ``clk`` cycle apart
+
+Both parts check that no core port opens while ``presetn`` is low, and that
+token 0 after the resets is the probe token that the bench predicts from the
+reset values (V = 131,072, E = 0, ``TEMP`` 0x1715, ``TOPK`` = K, generator
+loaded with 0x9E3779B9) with the probe arithmetic of the sweeps. The probe is
+built so that the expected token (30) lies outside the first 16 entries, all
+that a copy from before the reset could reach. ``STATUS`` must then read
+TOKENS 1, CORE_READY 1 and PENDING 0, and the registers their reset values.
+
+* ``+power_up``: both pins start high and fall at 2 ps (``rst_n``) and 5 ps
+  (``presetn``) for their minimum lengths, and the probe is offered from time
+  0. A beat taken in the first 3 ``clk`` cycles, before the ports close, is
+  lost with the reset, so the bench offers the token again from its first
+  beat and prints how many beats were lost. The design's assertions are off
+  until both pins have risen, because a random start breaks them at the first
+  edge.
+* ``+together``: each step writes ``VOCAB`` = 16, ``EXTRA`` = 0, ``TEMP``,
+  ``TOPK`` and ``SEED``, applies them, waits for PENDING to fall, takes one
+  token and idles for 300 ``clk`` cycles. Both pins then fall in one ``clk``
+  cycle, ``rst_n`` rises after 8 ``clk`` cycles and ``presetn`` after 8
+  ``pclk`` cycles, and the probe is offered from the fall on with no wait for
+  PENDING. The fall moves by one ``clk`` cycle a step. A failing step ends the
+  run.
+
+``make test-wide-power-up`` (``tests/wide/run_power_up.sh``) runs the
+``+together`` run from X and the ``+power_up`` run from 16 random two-state
+start states of ``sablefish``, through the simulator hook
+``tools/sim_wide_random.sh``. Every run must pass on the 3.0 RTL, and on a
+copy with ``eco/wide/reset.patch`` taken out the ``+together`` run and at
+least one start must fail before the sweep begins (run R33).
 
 .. list-table::
    :header-rows: 1
@@ -1320,9 +1377,13 @@ the kit's model of the macro as the sign-off corrects it.
      - ``tb/``, ``model/`` and ``tests/`` of the 3.0 copy equal those of the
        2.2 copy, apart from ``tb/fakeram7_256x256.sv`` and
        ``tests/scan/fakeram7_256x256.sv``, which must be there and not in
-       2.2. ``make test-check-wide-sources`` changes one line in the
-       testbench, the model, a case and the 256 x 128 scan model, adds a
-       file, removes a file and removes a wide model, and each must fail.
+       2.2, and ``tb/sablefish_tb.sv``, which must be the 2.2 testbench with
+       ``eco/wide/bench.patch`` applied. It names the plusargs that the patch
+       adds (``+power_up`` and ``+together``). ``make
+       test-check-wide-sources`` changes one line in the testbench, the
+       model, a case and the 256 x 128 scan model, adds a file, removes a
+       file, removes a wide model, restores the unpatched testbench and adds
+       a line to the patched one, and each must fail.
    * - ``make test-wide-models``
      - Each wide model (the testbench's and the scan simulation's) against
        two 256 x 128 models of its kind side by side on 4,000 cycles of the
@@ -1347,13 +1408,14 @@ the kit's model of the macro as the sign-off corrects it.
    * - ``make wide-status-copy``
      - The status copy check on the 3.0 copy.
    * - Sign-off bench, coverage and mutants on ``sablefish_g1100_wide``
-     - The 12 runs of the 2.2 bench on the 3.0 RTL, with 33,189 cycles a
+     - The 12 runs of the 3.0 bench on the 3.0 RTL, with 33,189 cycles a
        token and every token as in 2.2, and the three runs of the extra
        bench.
    * - Scan shift, four-state reset simulation, equivalence, crossings
      - ``make scan-shift RUN=g1100_wide`` shifts through all 16 chains of the
        final netlist with the wide scan model. ``make test-wide-reset-sim``
-       runs the testbench's five reset runs on the 3.0 RTL in the four-state
+       runs the testbench's five reset runs (two of them with ``+power_up``
+       and ``+together``) on the 3.0 RTL in the four-state
        simulator, where every register starts at X, and a copy whose owner
        flags have no reset must fail (it does, with ``logit_ready`` and
        ``hvec_ready`` at X after reset). The sign-off's gate simulation from
@@ -1380,3 +1442,13 @@ Known gaps
 * The sign-off's bench uses the kit's macro model, which corrupts the whole
   memory when ``ce_in`` is high with X on ``we_in`` or ``addr_in``, not the
   project's bench model.
+* The ``+power_up`` part passes on the RTL without the reset mend from zero,
+  from X and from all ones. It finds the fault only from random starts, which
+  the sign-off gives netlists alone, so in the sign-off's RTL runs only
+  ``+together`` fails on that RTL. At one random start only the port check
+  failed, because a random copy gave the expected token.
+* ``+together`` stops at its first failing step, so a failing log does not
+  show which other phases fail too. Each part runs in one bench run only.
+* From a random start, the RTL runs without ``+power_up`` stop at the first
+  edge on the design's assertion ``entries_in_order`` in ``sf_sorter``, which
+  no reset has reached yet. The sign-off starts its RTL runs at zero.
