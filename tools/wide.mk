@@ -8,7 +8,8 @@ WIDE_RANDOM_SIM_COMMAND = tools/sim_wide_random.sh
 # instead of the grade's 15: the builder then balances the branches behind the register gates against
 # the rest of the tree (1,169 leaf buffers instead of 850), the worst branch mean at FF came within
 # 6.6 ps of that of all registers instead of 12.1 ps, and the hold cells fell from 2,903 to 2,798 (run
-# R31). Bounds of 5 and 6 ps built the same tree as 8.
+# R31). Bounds of 5 and 6 ps built the same tree as 8. On the placement of the mended RTL the same bound
+# gave 809 leaf buffers of up to 64 registers and a worst branch 8.4 ps off (run R33).
 ifneq ($(filter g1100_wide%,$(RUN)),)
 export CTS_ARGS = -max_skew 8
 endif
