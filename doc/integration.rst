@@ -28,18 +28,20 @@ Release 3.0
 -----------
 
 Release 3.0 (``sablefish_g1100_wide``) has the function of release 2.2, with
-the same cycles, and holds the factor buffer and the extra rows in three
+the same token cycles, and holds the factor buffer and the extra rows in three
 ``fakeram7_256x256`` instead of six ``fakeram_256x128`` (plan, Memory
-derivative). It is released as commit 69dcda1 (tag ``v3.0``, release run
-R32). Its figures come from the whole sign-off R31 of its final layout and
-from the views that ``make handoff`` builds from it. An earlier release
-run, R30 on f6be57d, signed off a layout whose clock tree was built to a
-15 ps skew bound (R29); the released layout differs from it only in the
-clock tree.
+derivative). Its core takes ``presetn`` through a synchronizer of its own and
+captures no configuration that the register file sends while ``presetn`` is
+low (review row W4). It is released as commit 6168aa0 (tag ``v3.0``).
+Its figures come from the whole sign-off R33 of its final layout and from the
+views that ``make handoff`` builds from it. The earlier 3.0 commits 69dcda1
+(release run R32) and f6be57d (R30) keep the reset fault of W4.
 
-For software nothing changes: ports, registers, ``ID`` (0x5346_0360), timing
-budgets and behaviour are those of 2.2, and so is every token of the
-testbench's cases (33,189 cycles a token).
+For software, ports, registers, ``ID`` (0x5346_0360), timing budgets and
+behaviour are those of 2.2, and so is every token of the testbench's cases
+(33,189 cycles a token), except after both resets together and at power-up:
+token 0 then uses the register reset values, and PENDING lasts six ``clk``
+cycles longer on each transfer.
 
 For the chip:
 
@@ -52,26 +54,26 @@ For the chip:
 * Outline, the box of the rows, ports, pins, pin order and the supply pins on
   M8 and M9 are those of release 1.0 (frozen check), so the block drops into
   the same slot.
-* Power on the workload is 49.36 mW a block against 54.80 mW in 2.2, so the
-  eight instances draw about 394.9 mW against 438.4 mW. By their Liberty the
-  macros of one block draw 4.33 mW (``u_half0_sram``), 3.03 mW
+* Power on the workload is 49.11 mW a block against 54.80 mW in 2.2, so the
+  eight instances draw about 392.9 mW against 438.4 mW. By their Liberty the
+  macros of one block draw 4.35 mW (``u_half0_sram``), 3.03 mW
   (``u_half1_sram``) and 0.16 mW (``u_extra_sram``), against 3.06 to 3.12 mW
   for each factor macro and 0.16 mW for each extra macro in 2.2. The limits
   allow 6.6 mW of access a wide macro in the drop analysis. All macro figures
   are estimates on a typical-only view.
-* Timing inside the block: +38.1 ps setup at SS and +7.8 ps hold at FF, so
-  the 6 ps for flat timing are kept. The port-register skew is 14.1 ps at SS.
-* IR drop reads 2.26% on VDD and 1.37% on VSS, against the 3% shared with
-  the chip's grid; within 20 um of a macro it reaches 2.26% beside
-  ``u_half1_sram``, at the clock buffer of ``u_extra_sram`` (``make
-  ir-near-macros``).
+* Timing inside the block: +38.0 ps setup at SS and +7.8 ps hold at FF, so
+  the 6 ps for flat timing are kept. The port-register skew is 6.7 ps at SS.
+* IR drop reads 2.18% on VDD and 1.41% on VSS, against the 3% shared with
+  the chip's grid; within 20 um of a macro it reaches 2.18% beside
+  ``u_half1_sram`` (``make ir-near-macros``).
 * The 48 spare groups of the grade are placed again with the same contents
   and rules, at new places: a metal-only change takes them from the 3.0 DEF.
 * Scan: 16 chains, 15 on ``clk`` (1,096 or 1,097 flops) and one on ``pclk``
   (225); the chain list of the 3.0 build (``build/flow/g1100_wide/cts/``)
   is the one that patterns must use.
 * The timing views of 3.0 and 2.2 are built by the mended generator (below),
-  and the top-level check passes on both.
+  and the top-level check passes on both. Release 3.0 also hands off its
+  shift-mode models.
 
 Release 2.2
 -----------

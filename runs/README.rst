@@ -779,3 +779,39 @@ the diagnosis and what followed.
      - 0
      - 65,154 / 65,252 / 66,974 / 66,974 / 65,469 / 64,137
      - R32
+   * - wide t1
+     - tree step (lead check off): ``u_extra_sram`` leads by 5.1 ps after the branch step moved its port's write-data gate up
+     - +22.5 (tree)
+     - 0
+     - +7.0
+     - \-
+     - \-
+     - 63,552
+     - R33
+   * - wide, first route
+     - routing: 0 markers, one ring of wire on ``net193``, wiring check fails
+     - +71.7 (route)
+     - 0
+     - \-
+     - 0
+     - 0
+     - 64,775
+     - R33
+   * - wide c1
+     - global route, leaves bounded to 25 registers: 1,157 leaves, 3,453 hold cells, worst branch 13.6 ps
+     - +29.7
+     - 0
+     - +7.6
+     - 0
+     - \-
+     - 64,952
+     - R33
+   * - R33 wide
+     - GDS with the reset mend; sign-off PASS (29), recorded; 3,772 hold cells, worst branch 8.4 ps, chain wire -12.6%
+     - +38.0 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - 0
+     - 0
+     - 64,775
+     - R33

@@ -74,18 +74,18 @@ sablefish_g1100_lp,setup_slack_ns,0.027397
 sablefish_g1100_lp,synth_cells,56294
 sablefish_g1100_lp,timed_endpoints,69206
 sablefish_g1100_lp,wire_length_um,572495
-sablefish_g1100_wide,bench_cycles,67261
+sablefish_g1100_wide,bench_cycles,67269
 sablefish_g1100_wide,bench_cycles_per_token,33189
-sablefish_g1100_wide,cell_area_um2,11079.9
+sablefish_g1100_wide,cell_area_um2,11088.3
 sablefish_g1100_wide,core_area_um2,21577.5
 sablefish_g1100_wide,die_area_um2,33753.3
-sablefish_g1100_wide,excepted_endpoints,424
+sablefish_g1100_wide,excepted_endpoints,432
 sablefish_g1100_wide,exceptions,14
-sablefish_g1100_wide,hold_slack_ns,0.007771
+sablefish_g1100_wide,hold_slack_ns,0.007756
 sablefish_g1100_wide,max_delays_ns,0.909
 sablefish_g1100_wide,period_ns,0.909
-sablefish_g1100_wide,power_mw,49.357
-sablefish_g1100_wide,setup_slack_ns,0.038085
-sablefish_g1100_wide,synth_cells,56574
-sablefish_g1100_wide,timed_endpoints,68872
-sablefish_g1100_wide,wire_length_um,605537
+sablefish_g1100_wide,power_mw,49.1145
+sablefish_g1100_wide,setup_slack_ns,0.038036
+sablefish_g1100_wide,synth_cells,56732
+sablefish_g1100_wide,timed_endpoints,68888
+sablefish_g1100_wide,wire_length_um,596279
