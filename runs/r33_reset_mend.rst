@@ -232,6 +232,10 @@ these files (``make gds``, ``eco1``, ``gds RUN=g1100``, ``eco2``, ``lp``), and
 ``make check-release-defs`` found all five final DEFs those of their
 releases.
 
+CI (``.ci/run``) passed on a clean checkout of 2624be7 with an empty HOME:
+15 steps, the power-up runs among them, in 9 min 53 s
+(``runs/excerpts/r33_ci.txt``).
+
 What was not run or measured
 ----------------------------
 
