@@ -67,8 +67,12 @@ export CTS_MACRO_LEAD_AIM = 45
 export CTS_MACRO_ROUNDS = 4
 export CTS_GATE_SPAN = 60
 export CTS_GATE_MIN_SINKS = 16
-export SCAN_SLACK_UM = 20
-export SCAN_WEIGHT = 3
+# Chain order: leaves within 40 um of the nearest are candidates, and each ps of estimated hold need
+# beyond 2 ps costs 20 um. The tree of this placement has few, large leaves, so 2.2's 20 um and 3 um
+# left the chains 12.6% under 2.2's wire and outside the 10% band (run R33); these settings spend that
+# wire on the scan steps' hold need (run R34).
+export SCAN_SLACK_UM = 40
+export SCAN_WEIGHT = 20
 export SCAN_NEED_PS = 2
 export SCAN_DERATE = 0.05
 export HOLD_CAUSE_SAMPLE = 600
