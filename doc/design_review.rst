@@ -578,7 +578,10 @@ runs are the plusargs of the testbench (``+test=NAME``) and the records in
        captures no copy while that shows the pin low. The synchronized
        request passes three more stages, so a request raised after the pin
        fell always finds it low (Memory derivative, Configuration after
-       resets).
+       resets). Releases 1.0 to 2.2 keep their RTL and need ``rst_n`` held
+       low until ``presetn`` has been low for 8 ``pclk`` cycles when both
+       are asserted together (interface specification, Resets).
      - ``reset_both +together`` and ``reset_core +power_up`` (the runs at
        8 cycles), and ``make test-wide-power-up`` from random start states
-       (R33)
+       (R33). The testbench does not run the longer ``rst_n`` of 1.0 to
+       2.2

@@ -39,8 +39,9 @@ views that ``make handoff`` builds from it. The earlier 3.0 commits 69dcda1
 
 For software, ports, registers, ``ID`` (0x5346_0360), timing budgets and
 behaviour are those of 2.2, and so is every token of the testbench's cases
-(33,189 cycles a token), except after both resets together and at power-up:
-token 0 then uses the register reset values, and PENDING lasts six ``clk``
+(33,189 cycles a token), with two exceptions. Both resets asserted together
+need only their own minimum lengths, where 2.2 also holds ``rst_n`` low until
+``presetn`` has been low for 8 ``pclk`` cycles, and PENDING lasts six ``clk``
 cycles longer on each transfer.
 
 For the chip:
@@ -580,7 +581,7 @@ wires from both pins to 909 ps.
 
    * - Pin
      - Minimum length
-     - Effect when it is asserted alone
+     - Effect
    * - ``rst_n``
      - 8 ``clk`` cycles
      - The core's control state is reset. ``logit_ready``, ``hvec_ready``,
@@ -598,19 +599,24 @@ wires from both pins to 909 ps.
        software must write its configuration again and apply it. In release
        3.0 a copy that was in flight when the pin fell may be captured or
        dropped.
+   * - both
+     - Both lengths. Up to release 2.2, ``rst_n`` also stays low until
+       ``presetn`` has been low for 8 ``pclk`` cycles
+     - Both of the above (below).
 
 A reset held for 8 cycles covers the five cycles that the reset takes to
 reach all control flops, with three cycles of margin.
 
-When both pins are asserted together, the core of releases 1.0 to 2.2 can
-capture a copy that was in flight when they fell, or at power-up a random
-request, and open its ports before ``presetn`` rises. The reset values then
-follow and apply from its next token start. The release 3.0 core captures no
-copy that the register file sends while ``presetn`` is low, so after both
-resets, and at power-up, its ports open only once ``presetn`` has risen and
-the register file has sent its reset values, which token 0 then uses. A copy
-sent before ``presetn`` fell is still captured if it reaches the core before
-the core has seen the pin fall (interface specification, Resets).
+When both pins are asserted together, the core's ports open only once
+``presetn`` has risen and the register file has sent its reset values, which
+token 0 then uses, and the same holds at power-up. The release 3.0 core
+captures no copy that the register file sends while ``presetn`` is low. In
+releases 1.0 to 2.2 this rests on the longer ``rst_n`` in the table, because
+their register file answers with its old contents for up to four ``pclk``
+edges after its pin falls and their core would capture that copy. When
+``rst_n`` rises before ``presetn`` falls, the core of any release can still
+capture a copy of the old contents, and the reset values follow from its next
+token start (interface specification, Resets).
 
 STATUS reflects a core reset no earlier than 63 ``clk`` cycles after the
 reset ends, because the core sends no status in that time (the interface

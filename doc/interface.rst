@@ -449,7 +449,8 @@ cannot leave its own reset until ``pclk`` runs.
        copy that was in flight when the pin fell may be captured or dropped,
        and one sent after the fall is dropped
    * - both low
-     - both lengths
+     - Both lengths. Up to release 2.2, ``rst_n`` also stays low until
+       ``presetn`` has been low for 8 ``pclk`` cycles
      - Both of the above
 
 The extra-row store keeps its contents through a core reset, but every group
@@ -481,11 +482,16 @@ reaches the core before the core has seen the pin fall. It can reopen the core,
 for example when ``rst_n`` ended before ``presetn`` fell, and the transfer of
 the reset values then follows and applies from the next token start.
 
-Up to release 2.2, when both resets are low together, a copy that was already in
-flight when the reset fell (at power-up, a random request) can reopen the core
-before ``presetn`` rises, and the transfer of the reset values then follows
-and applies from the next token start. Unless a copy was in flight, the core
-needs ``pclk`` running and ``presetn`` high to leave reset.
+Up to release 2.2 the core has no view of ``presetn``, and the register file
+still answers a request with its old contents for up to four ``pclk`` edges
+after the pin falls. With ``rst_n`` held low until ``presetn`` has been low for
+8 ``pclk`` cycles, the register file's reset has cleared its request before
+the core leaves its own reset. The core then stays closed until ``presetn``
+has risen and the register file has sent its reset values with the seed-load
+flag, and token 0 uses them, as in 3.0. This holds at power-up too. When
+``rst_n`` rises before ``presetn`` falls, the core can capture the old contents
+in those four edges and open, and the reset values follow from the next token
+start.
 
 After ``presetn`` rises alone, the register file transfers its reset values,
 with the seed-load flag set, as if APPLY had been written. PENDING is 1 when

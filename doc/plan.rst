@@ -1375,10 +1375,12 @@ stay as they are.
 Configuration after resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Up to release 2.2 a core whose reset ended before the register file's reset
-had reached the crossing could capture the pre-reset contents, or at power-up a
-random request, and open its ports before ``presetn`` rose (review row W4). In
-3.0 ``u_config`` takes the ``presetn`` pin through a ``sf_sync`` of its own
+Up to release 2.2, with both resets at 8 cycles, a core whose reset ended
+before the register file's reset had reached the crossing could capture the
+pre-reset contents and open its ports before ``presetn`` rose (review row
+W4). Those releases keep their RTL, and their minimum for both resets holds
+``rst_n`` low until ``presetn`` has been low for 8 ``pclk`` cycles (interface
+specification, Resets). In 3.0 ``u_config`` takes the ``presetn`` pin through a ``sf_sync`` of its own
 (``u_apb_reset_sync``, output ``apb_live``) and captures no copy while
 ``apb_live`` is 0. A request that shows while it is 0 is acknowledged but not
 captured, and ``cfg_wanted`` rises again after it if the core still has no
