@@ -458,7 +458,7 @@ runs are the plusargs of the testbench (``+test=NAME``) and the records in
    * - T4
      - The plan said a ``TOPK`` = 0 token takes the greedy path today. Only
        ``TEMP`` = 0 does: ``TOPK`` = 0 at a nonzero ``TEMP`` ran a one-entry
-       weight pass, draw and pick of about 25 cycles.
+       weight pass, draw and pick of 29 cycles.
      - low
      - Wording. The specification gives the sampling time for ``TEMP`` = 0,
        ``TOPK`` = 1 and ``TOPK`` = K or 0 (plan, Metal-only ECO 2).

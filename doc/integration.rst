@@ -136,9 +136,11 @@ For software:
 * A ``TOPK`` of 0 now means no top-k limit and is applied as K (96); it was
   applied as 1. ``TOPK`` still reads back as written, and values above K are
   still applied as K. Greedy decoding is ``TEMP`` = 0 (or ``TOPK`` = 1 for
-  the result, which still runs a one-entry weight pass of about 25 cycles).
-  A ``TOPK`` = 0 token at a nonzero ``TEMP`` now samples over K entries,
-  about 2K cycles, which overlap the next token.
+  the result, which still runs a one-entry weight pass, 42 to 88 cycles from
+  the last logit beat against 17 to 63 at ``TEMP`` = 0). A ``TOPK`` = 0 token
+  at a nonzero ``TEMP`` now samples over K entries, 2K + 40 to 2K + 86 cycles,
+  which overlap the next token unless tokens are short (specification,
+  Metal-only ECO 2).
 * ``tok_data[31]`` carries the token's SATURATED flag, held with the token
   while ``tok_ready`` is 0, so the flag needs no APB read.
   ``tok_data[30:18]`` stay 0 and ``STATUS.SATURATED`` is unchanged.

@@ -231,8 +231,11 @@ limit of 33,500. The figure holds for keys in no particular order, as in the
 workload. While every key passes the filter (keys rising through the token),
 the sorter takes one candidate a cycle and a token takes about V + E cycles.
 The testbench measures the figure on the full-size workload and prints it as
-``FIGURE cycles_per_token``. Sampling takes about 2K cycles and overlaps the
-next token, so it costs nothing unless ``tok_ready`` is held low.
+``FIGURE cycles_per_token``. Sampling takes up to 2K + 27 cycles and overlaps
+the next token. The sampler takes a token's entries only after it has given
+out the previous token, so sampling sets the token rate when ``tok_ready`` is
+held low, or when tokens are scored in fewer cycles than their sampling takes
+(small V at a nonzero ``TEMP``).
 
 Memories
 --------
@@ -1022,9 +1025,9 @@ Greedy decoding stays available with ``TEMP`` = 0. Only ``TEMP`` = 0 takes
 the sampler's greedy path, so ``TOPK`` = 1 is greedy in its result but not in
 its time. The table gives the cycles from the acceptance of a token's last
 logit beat to its ``tok_valid`` at the ports, with E = 0, ``tok_ready`` at 1
-and keys in no particular order. They include the drain of the lanes and the
-sorter's hand-over ahead of the sampling, which take longer when many keys
-pass the filter at the end of the token:
+and the sampler free when the sorter hands the token over. They include the
+drain of the lanes and the sorter's hand-over ahead of the sampling, which
+take longer when many keys pass the filter at the end of the token:
 
 .. list-table::
    :header-rows: 1
@@ -1034,18 +1037,31 @@ pass the filter at the end of the token:
      - Cycles
      - Sampling steps
    * - ``TEMP`` = 0, any ``TOPK``
-     - 15 to 40
+     - 17 to 63
      - SIZE, then the result, with no weight pass
    * - ``TOPK`` = 1, ``TEMP`` > 0
-     - 40 to 70
+     - 42 to 88
      - a one-entry weight pass, draw and pick
    * - ``TOPK`` = K or 0, ``TEMP`` > 0
-     - 2K + 40 to 2K + 65 (K = 32 and 96)
-     - weight pass, draw and pick over K entries
+     - 2K + 40 to 2K + 86
+     - weight pass, draw and pick over K entries (2V in place of 2K below
+       V = K)
 
-Sampling overlaps the scoring of the next token, so none of these changes the
-throughput unless ``tok_ready`` is held low. Before 2.1 a ``TOPK`` of 0 took
-the one-entry case.
+The bounds follow from the RTL. With no stall the last beat is pushed into
+its survivor FIFO 10 cycles after its acceptance and the sorter hands the
+token over 3 cycles later. The sampler then gives the token out after 4
+cycles at ``TEMP`` = 0 and after 2n + 27 cycles otherwise, for n entries.
+When the four-entry FIFOs are full at the last beat, up to 58 keys are in
+flight (14 in the FIFOs and 44 in up to eleven beats in the input buffer, the read
+path and the lanes),
+the sorter takes one a cycle, and the hand-over comes at most 46 cycles
+later.
+
+Sampling overlaps the scoring of the next token. A hand-over waits until the
+sampler has given out the previous token, so when tokens are scored in fewer
+cycles than their sampling takes (small V at a nonzero ``TEMP``) the time
+grows beyond the table and sampling sets the token rate. Before 2.1 a
+``TOPK`` of 0 took the one-entry case.
 
 Patch in spare cells
 ~~~~~~~~~~~~~~~~~~~~

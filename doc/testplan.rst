@@ -1241,8 +1241,8 @@ cases failed all twelve runs in Verilator, at the ``ID`` read, on
 Known gaps
 ~~~~~~~~~~
 
-* The sampling times of ``TOPK`` 1 at a nonzero TEMP (about 25 cycles) and
-  of K entries (about 2K cycles) are not measured by the bench.
+* The bench does not measure the sampling times of the specification's table
+  (Metal-only ECO 2), whose bounds are derived from the RTL.
 * A timing-3 token accepts either configuration, so the cycle in which the
   copy lands is seen only through the outcomes above.
 * ``config`` has no ``tok_ready`` idle cycles, so its ``TOPK`` 0 tokens are
