@@ -76,16 +76,16 @@ sablefish_g1100_lp,timed_endpoints,69206
 sablefish_g1100_lp,wire_length_um,572495
 sablefish_g1100_wide,bench_cycles,67269
 sablefish_g1100_wide,bench_cycles_per_token,33189
-sablefish_g1100_wide,cell_area_um2,11088.3
+sablefish_g1100_wide,cell_area_um2,11065.5
 sablefish_g1100_wide,core_area_um2,21577.5
 sablefish_g1100_wide,die_area_um2,33753.3
 sablefish_g1100_wide,excepted_endpoints,432
 sablefish_g1100_wide,exceptions,14
-sablefish_g1100_wide,hold_slack_ns,0.007756
+sablefish_g1100_wide,hold_slack_ns,0.007481
 sablefish_g1100_wide,max_delays_ns,0.909
 sablefish_g1100_wide,period_ns,0.909
-sablefish_g1100_wide,power_mw,49.1145
-sablefish_g1100_wide,setup_slack_ns,0.038036
+sablefish_g1100_wide,power_mw,49.1469
+sablefish_g1100_wide,setup_slack_ns,0.031137
 sablefish_g1100_wide,synth_cells,56732
 sablefish_g1100_wide,timed_endpoints,68888
-sablefish_g1100_wide,wire_length_um,596279
+sablefish_g1100_wide,wire_length_um,597597
