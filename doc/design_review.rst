@@ -10,7 +10,7 @@ them from working its cases through the first layouts. The metal-only change
 request of release 2.1 (ECO 2) added T1 to T4, the power recovery of
 release 2.2 added P1 to P4, and the memory derivative of release 3.0 added W1
 to W3, which were taken into its plan before the RTL changed, and a change to
-release 3.0 added W4. Each row gives the failing case, its severity, what the
+release 3.0 added W4 and W5. Each row gives the failing case, its severity, what the
 specification now says, and the testbench run or flow run that covers it. The
 runs are the plusargs of the testbench (``+test=NAME``) and the records in
 ``runs/``.
@@ -542,7 +542,8 @@ runs are the plusargs of the testbench (``+test=NAME``) and the records in
        its own, so that only ``u_half0_sram``'s read bits cross the band.
      - R26: power of two floorplans on the final layout (50.93 and
        49.77 mW); R27: 49.81 mW by group and per macro against 2.2's
-       54.80 mW (R24); R29: 49.46 mW; R31, the release layout: 49.36 mW.
+       54.80 mW (R24); R29: 49.46 mW; R31: 49.36 mW; R34, the release layout:
+       49.15 mW.
    * - W2
      - About 512 read and write nets cross the middle of the band, where the
        sorter, the FIFOs and the sampler's key buffer sit and the grade had no
@@ -566,8 +567,8 @@ runs are the plusargs of the testbench (``+test=NAME``) and the records in
        east end, 31.2 um from the pin, fed by the band row's rails.
      - R27: ``make macro-clocks`` 28.8 ps at TT on ``u_extra_sram`` with the
        row at the pin. R29: 41.8 ps at TT on ``u_extra_sram`` (30.1 and
-       31.5 ps on the others), 44.3 to 56.0 ps at SS; R31, the release
-       layout: 41.7 ps (30.0 and 31.6), 44.1 to 56.0 ps at SS.
+       31.5 ps on the others), 44.3 to 56.0 ps at SS; R34, the release
+       layout: 41.7 ps (30.0 and 31.2), 44.2 to 56.0 ps at SS.
    * - W4
      - With both resets at their minimum length, the core left its own reset
        before the register file's reset had reached it and captured the
@@ -585,3 +586,14 @@ runs are the plusargs of the testbench (``+test=NAME``) and the records in
        8 cycles), and ``make test-wide-power-up`` from random start states
        (R33). The testbench does not run the longer ``rst_n`` of 1.0 to
        2.2
+   * - W5
+     - The tree of the mended RTL's placement has 809 leaves of up to 64
+       registers (1,169 before), so chains ordered with 2.2's settings change
+       leaf less often and came out 12.6% under 2.2's chain wire, outside
+       the 10% target.
+     - low
+     - The chain order takes candidate leaves within 40 um and prices each
+       ps of a step's estimated hold need at 20 um, which spends the band's
+       wire on the scan steps' hold (Memory derivative, Clock tree).
+     - R33: 33,142 um, -12.6%, 235 scan-input hold cells; R34: 36,449 um,
+       -3.9% (``make chain-length``), 129 scan-input hold cells

@@ -32,10 +32,12 @@ the same token cycles, and holds the factor buffer and the extra rows in three
 ``fakeram7_256x256`` instead of six ``fakeram_256x128`` (plan, Memory
 derivative). Its core takes ``presetn`` through a synchronizer of its own and
 captures no configuration that the register file sends while ``presetn`` is
-low (review row W4). It is released as commit 6168aa0 (tag ``v3.0``).
-Its figures come from the whole sign-off R33 of its final layout and from the
+low (review row W4). It is released as the commit tagged ``v3.0``. Its
+figures come from the whole sign-off R34 of its final layout and from the
 views that ``make handoff`` builds from it. The earlier 3.0 commits 69dcda1
-(release run R32) and f6be57d (R30) keep the reset fault of W4.
+(release run R32) and f6be57d (R30) keep the reset fault of W4, and 6168aa0
+(R33) has the same function with chains 12.6% under 2.2's wire (review row
+W5).
 
 For software, ports, registers, ``ID`` (0x5346_0360), timing budgets and
 behaviour are those of 2.2, and so is every token of the testbench's cases
@@ -55,17 +57,17 @@ For the chip:
 * Outline, the box of the rows, ports, pins, pin order and the supply pins on
   M8 and M9 are those of release 1.0 (frozen check), so the block drops into
   the same slot.
-* Power on the workload is 49.11 mW a block against 54.80 mW in 2.2, so the
-  eight instances draw about 392.9 mW against 438.4 mW. By their Liberty the
+* Power on the workload is 49.15 mW a block against 54.80 mW in 2.2, so the
+  eight instances draw about 393.2 mW against 438.4 mW. By their Liberty the
   macros of one block draw 4.35 mW (``u_half0_sram``), 3.03 mW
   (``u_half1_sram``) and 0.16 mW (``u_extra_sram``), against 3.06 to 3.12 mW
   for each factor macro and 0.16 mW for each extra macro in 2.2. The limits
   allow 6.6 mW of access a wide macro in the drop analysis. All macro figures
   are estimates on a typical-only view.
-* Timing inside the block: +38.0 ps setup at SS and +7.8 ps hold at FF, so
-  the 6 ps for flat timing are kept. The port-register skew is 6.7 ps at SS.
-* IR drop reads 2.18% on VDD and 1.41% on VSS, against the 3% shared with
-  the chip's grid; within 20 um of a macro it reaches 2.18% beside
+* Timing inside the block: +31.1 ps setup at SS and +7.5 ps hold at FF, so
+  the 6 ps for flat timing are kept. The port-register skew is 6.9 ps at SS.
+* IR drop reads 2.15% on VDD and 1.40% on VSS, against the 3% shared with
+  the chip's grid; within 20 um of a macro it reaches 2.15% beside
   ``u_half1_sram`` (``make ir-near-macros``).
 * The 48 spare groups of the grade are placed again with the same contents
   and rules, at new places: a metal-only change takes them from the 3.0 DEF.
@@ -1174,7 +1176,10 @@ capacitance rather than the extracted port nets. ``make handoff-top`` reads
 the views into a top session at SS and FF and fails on any port with more
 than 1 ps more slack in the top than in the block, and on any difference
 over 5 ps that ``tests/handoff/allowed_RUN.tsv`` does not list with its
-cause; for 3.0 and 2.2 those lists hold only the untimed ports.
+cause. For 2.2 that list holds only the untimed ports. For 3.0 it also holds
+``scan_out[0]``, up to 6.3 ps more pessimistic in the top at SS, because the
+last flop of chain 0 shares 40.4 ps of the ``clk`` tree with the reference
+pin and the model arc keeps about 34 ps of that credit.
 ``scan_en``, ``paddr[1:0]`` and ``tok_data[31:18]`` have no arc. ``scan_en``
 is held constant in both modes, ``paddr[1:0]`` is not read and the upper
 ``tok_data`` bits are constant.
@@ -1185,7 +1190,7 @@ handed off. They differ from the functional ones by under 0.5 ps (at most
 already carries the setup and hold checks of ``scan_in`` and the arcs to
 ``scan_out`` that the chains need at the top. ``make handoff`` fails if that
 difference grows beyond its tolerance. Release 3.0 hands off its shift models
-too, because on its layout (R33) the slow shift model's setup checks at
+too, because on the layout of R33 the slow shift model's setup checks at
 ``wr_extra`` lie 0.52 ps from the functional model's.
 
 The LEF abstract has the die's size and 569 pins, the signal pins on M5 and

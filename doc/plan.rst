@@ -1517,10 +1517,14 @@ Clock tree
 gate is fed from the net four levels above the ungated leaf nearest to its
 macro's clock pin, with the macro's ``BUFx6f`` beside the pin (in the clock
 row for ``u_extra_sram``), and the stage fails if a macro leads its input
-registers by under 10 ps at FF after the last move. Four levels reach the
-trunk in this tree, so the macros lead by 73.8 to 112.6 ps on the final
-layout (R31), which costs the input paths setup slack that they have (at
-least +272.0 ps at the macro pins at SS).
+registers by under 10 ps at FF after the last move. The branch step below
+can move a register gate up beside a macro's tap, so that the gate's
+registers arrive with the macro. A move that leaves a macro under the 45 ps
+lead aim (``CTS_MACRO_LEAD_AIM``) and below its lead before the move is
+undone. On the release layout (R34) the macros lead by 27.1 ps
+(``u_extra_sram``), 88.9 ps (``u_half0_sram``) and 30.8 ps (``u_half1_sram``)
+at FF, and the input paths keep at least +303.9 ps of setup at the macro
+pins at SS.
 
 The tree builder clusters registers up to 60 um across
 (``CTS_CLUSTER_DIAMETER``). With its own bound it gave the release 1.0 rows
@@ -1536,7 +1540,11 @@ register gates against the rest of the tree only within that bound: at 15 ps
 the sorter's and sampler's large branches came out 8 to 9 ps late and many
 small branches 9 to 12 ps early. At 8 ps it built 1,169 leaves, 357.5 to
 368.5 ps of insertion delay and 11.0 ps of tree skew, and the hold cells fell
-to 2,798 (R31). Bounds of 5 and 6 ps gave the same tree.
+to 2,798 (R31). Bounds of 5 and 6 ps gave the same tree. On the placement
+of the RTL with the reset mend the same settings build 809 leaves of up to
+64 registers, 346.7 to 359.6 ps of insertion delay and 12.8 ps of tree skew
+(R33, R34). Leaves bounded to 25 registers gave 1,157 leaves, but a worst
+branch of 13.6 ps at global route (R33).
 
 The register branches are brought to one insertion delay after the tree.
 Each branch, a register gate or an ungated leaf buffer, is compared with
@@ -1544,13 +1552,24 @@ the mean clock arrival of all registers at FF, weighted by their number, on
 a sample of 24 of its registers. A branch more than 5 ps late moves its gate
 one level up (never onto the trunk), one as early gets a ``BUFx2`` ahead of
 it, and the change is undone if it leaves the branch further off. ``make
-branch-latency`` reports every branch on the final layout. On the tree of
-8 ps (R31) the step delayed 9 branches, and on the routed layout 8 of 219
-branches lie more than 5 ps from the mean of all registers at FF, the worst
-6.6 ps, with the ungated registers 0.2 ps early. The ``BUFx2`` adds about 12
+branch-latency`` reports every branch on the final layout. On the release
+layout (R34) 35 of 219 branches lie more than 5 ps from the mean of all
+registers at FF. The worst, 7.7 ps late, is the write-data gate of
+``u_extra_sram``'s port, which stays below the tap to keep that macro's
+lead, and the ungated registers are 0.5 ps late. The ``BUFx2`` adds about 12
 ps, too much for a branch 5 to 7 ps off, so those stay. On the tree of 15 ps
 (R29) the step had delayed 98 branches and left 106 over 5 ps, the worst
 12.2 ps.
+
+The chains are ordered as in 2.2 (``scripts/scan_order.py``), leaf by leaf
+with the hold need of each step between leaves priced in. The tree of this
+placement has fewer, larger leaves, so the chains change leaf less often.
+With 2.2's settings (candidate leaves within 20 um, 3 um for each ps of
+need) they came out 12.6% under 2.2's wire (R33), outside the 10% target.
+Release 3.0 takes candidates within 40 um and prices each ps at 20 um
+(``flow/wide.mk``). The chains then hold 36,449 um, 3.9% under 2.2's
+37,915.5 um, the estimated need of the steps falls from 1,353 to 1,012 ps,
+and the scan inputs take 129 hold cells instead of 235 (R34).
 
 Power grid and drop
 ~~~~~~~~~~~~~~~~~~~
@@ -1582,7 +1601,7 @@ SS and FF, and chain wire within 10% of 2.2's 37,915.5 um.
 Hold cells by class
 ~~~~~~~~~~~~~~~~~~~
 
-From ``make hold-cells`` on the final layouts (R24 for 2.2, R31 for 3.0):
+From ``make hold-cells`` on the final layouts (R24 for 2.2, R34 for 3.0):
 
 .. list-table::
    :header-rows: 1
@@ -1594,27 +1613,28 @@ From ``make hold-cells`` on the final layouts (R24 for 2.2, R31 for 3.0):
      - Change
    * - Scan inputs
      - 368 (323)
-     - 291 (265)
-     - not traced
+     - 129 (125)
+     - the chain order's price of 20 um a ps (235 at 3 um, R33)
    * - SRAM pins
      - 57 (57)
-     - 0 (0)
-     - the macros lead by 73.8 to 112.6 ps
+     - 372 (372)
+     - the macros lead by 27.1 to 88.9 ps (none at 73.8 to 112.6 ps, R31)
    * - Ports
      - 891 (428)
-     - 1,000 (461)
+     - 874 (416)
      - the budgets' minimum delay of 0 as in 2.2
    * - Register to register
      - 2,401 (1,934)
-     - 1,507 (1,282)
+     - 2,292 (2,081)
      - clusters at most 60 um across and the branches at one insertion
-       delay: 1,725 (1,464) with the 15 ps bound (R29), 3,279 (2,534) with
-       the builder's own cluster bound (R29a)
+       delay: 1,507 (1,282) on the tree of 1,169 leaves (R31), 1,725 (1,464)
+       with the 15 ps bound (R29), 3,279 (2,534) with the builder's own
+       cluster bound (R29a)
    * - Reset synchronizer
      - 1 (1)
-     - 0 (0)
+     - 1 (1)
      -
    * - Total
      - 3,718
-     - 2,798
+     - 3,668
      -

@@ -815,3 +815,21 @@ the diagnosis and what followed.
      - 0
      - 64,775
      - R33
+   * - wide s1
+     - global route, chain order with candidates within 40 um and 20 um a ps of hold need: chain wire -3.9%, 129 scan-input hold cells, 3,668 in all
+     - +22.2
+     - 0
+     - +8.0
+     - 0
+     - \-
+     - 64,611
+     - R34
+   * - R34 wide
+     - GDS with the chain order of s1 (final DEF that of s1); sign-off PASS (29), recorded; 3,668 hold cells, worst branch 7.7 ps, chain wire -3.9%
+     - +31.1 (sign-off)
+     - 0
+     - +7.5 (sign-off)
+     - 0
+     - 0
+     - 64,611
+     - R34
