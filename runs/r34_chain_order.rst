@@ -153,6 +153,10 @@ this layout. The builds of releases 1.0 to 2.2 read neither ``flow/wide.mk``
 nor the hand-off list, and ``make check-release-defs`` found their five final
 DEFs those of their releases.
 
+CI (``.ci/run``) passed on a clean checkout of 2a85815 with an empty HOME and
+``CI_JOBS=6``, beside the release run: 15 steps in 15 min 41 s
+(``runs/excerpts/r34_ci.txt``).
+
 What was not run or measured
 ----------------------------
 
