@@ -32,8 +32,9 @@ the same token cycles, and holds the factor buffer and the extra rows in three
 ``fakeram7_256x256`` instead of six ``fakeram_256x128`` (plan, Memory
 derivative). Its core takes ``presetn`` through a synchronizer of its own and
 captures no configuration that the register file sends while ``presetn`` is
-low (review row W4). It is released as the commit tagged ``v3.0``. Its
-figures come from the whole sign-off R34 of its final layout and from the
+low (review row W4). It is released as commit 2a85815 (tag ``v3.0``), whose
+release run R35 rebuilt the same layout. Its figures come from the whole
+sign-off R34 of that layout and from the
 views that ``make handoff`` builds from it. The earlier 3.0 commits 69dcda1
 (release run R32) and f6be57d (R30) keep the reset fault of W4, and 6168aa0
 (R33) has the same function with chains 12.6% under 2.2's wire (review row

@@ -833,3 +833,12 @@ the diagnosis and what followed.
      - 0
      - 64,611
      - R34
+   * - R35 release 3.0
+     - on 2a85815: 1.0, 1.1, 2.0, 2.1, 2.2 and 3.0 PASS (release), five DEFs unchanged, 3.0 DEF that of R34
+     - as R09, R12, R17, R19, R24, R34
+     - 0
+     - as R09, R12, R17, R19, R24, R34
+     - 0
+     - 0
+     - 65,154 / 65,252 / 66,974 / 66,974 / 65,469 / 64,611
+     - R35
