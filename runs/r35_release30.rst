@@ -33,7 +33,9 @@ of 3.0 read 29 of 30 (survivor 8, which only the extra bench catches) and
 
 CI ran on a clean checkout of 2a85815 beside the first 16 minutes of the
 release run (R34, ``runs/excerpts/r34_ci.txt``): 15 steps passed in 15 min
-41 s with an empty ``HOME`` and ``CI_JOBS=6``.
+41 s with an empty ``HOME`` and ``CI_JOBS=6``. After the release records, CI
+ran again on a clean checkout of ab259ab, which changes documents and run
+records only, alone on the machine: 15 steps passed in 13 min 20 s.
 
 Release 3.0 is therefore commit 2a85815 (tag ``v3.0``, moved from 6168aa0,
 whose layout R33 had the chains 12.6% under 2.2's wire and was not run
