@@ -596,7 +596,8 @@ wires from both pins to 909 ps.
        register file for its configuration, and its ports open only once it
        has captured a copy, which needs ``pclk`` running and ``presetn`` high.
    * - ``presetn``
-     - 8 ``pclk`` cycles
+     - 8 ``pclk`` cycles. Up to release 2.2, ``presetn`` also stays high for
+       at least 5 ``pclk`` cycles before it falls again
      - The register file returns to its reset values and ``pready`` falls
        within 3 ``pclk`` cycles. The core keeps scoring with the
        configuration it has. After release the register file sends its reset

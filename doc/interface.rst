@@ -441,7 +441,8 @@ cannot leave its own reset until ``pclk`` runs.
        and the token count are lost. The generator returns to its zero-seed
        constant.
    * - ``presetn`` low
-     - 8 ``pclk`` cycles
+     - 8 ``pclk`` cycles. Up to release 2.2, ``presetn`` also stays high for
+       at least 5 ``pclk`` cycles before it falls again
      - The register file returns to the reset values in the table above,
        PENDING is cleared and, within 3 ``pclk`` cycles of the pin falling,
        ``pready`` is 0 until the APB logic is ready.
